@@ -1,0 +1,968 @@
+=========================
+Lyddite-RTM specification
+=========================
+
+Lyddite-RTM is a two-lane, instruction-grained tag monitor in ASAP7. One block
+sits beside each of the chip's eight application cores and checks every
+committed instruction of its core against tag policies set by software for
+taint, pointer color and initialization. The core sends up to two 128-bit
+commit records per monitor cycle. The block filters them by instruction class,
+queues them in a 64-entry trace FIFO, looks up an 8-bit memory tag for each
+memory record in a 16 KB metadata cache, propagates register tags through a
+shadow tag register file, and raises a trap with cause and PC when a check
+fails.
+
+The co-processing model, the forward policies and the acknowledge, empty and
+trap signals follow "Flexible and Efficient Instruction-Grained Run-Time
+Monitoring Using On-Chip Reconfigurable Fabric" (Deng, Lo, Malysa, Schneider,
+Suh), Sections III.C and III.D. The taint, color and initialization policies
+are those of its DIFT, BC and UMC extensions in Section IV, with 8-bit tags.
+What is seen at the ports and registers is specified in the Lyddite-RTM
+interface specification, and the chip-level rules in the Lyddite-RTM
+integration notes.
+
+
+1. Overview
+===========
+
+The block runs on three mutually asynchronous clocks. The monitor logic runs on
+``clk_mon``, the two pass-through stages of a 288-bit segment of the cluster's
+coherent ring run on ``clk_fab``, and the APB configuration port runs on
+``clk_apb``. The key figures are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Monitor clock
+     - 820 MHz (base revision), 850 MHz (ECO revision)
+   * - Fabric and APB clocks
+     - 1.0 GHz and 200 MHz
+   * - Library and sign-off corner
+     - ASAP7, SS, 0.63 V, 100 C, 5% OCV (hold also at FF)
+   * - Peak throughput
+     - 2 records a cycle
+   * - Sustained throughput
+     - at least 1.6 records a cycle on the workload of Section 6
+   * - Record accepted to trap
+     - 9 monitor cycles on a hit without bank conflict
+   * - Trace FIFO
+     - 64 record pairs in four ``fakeregfile_64x64`` macros
+   * - Shadow tag register file
+     - 64 registers of 8 bits in flops, 4 reads and 2 writes a cycle
+   * - Metadata cache
+     - 16 KB, 2 ways, 4 banks of 64 sets, 32-byte lines
+   * - Miss and write-back queue
+     - ``MQ_ENTRIES`` line entries, 8 (range 4 to 12)
+   * - Size
+     - about 48,000 cells and 20 SRAM macros (plan figure)
+
+The block is implemented flat, as one level. At this size a flat run fits the
+machine, the ECO rounds work on one routed database, and the crossbar and the
+ring stages span the whole die. It is built from the modules in the following
+table, one module per file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Module
+     - Function
+   * - ``rtm``
+     - top level, instances and wiring, reset synchronizers, port gating
+   * - ``rtm_ingress``
+     - two-pair skid buffer, admission filter, drop count
+   * - ``rtm_fifo``
+     - trace FIFO macros, write, read, left and acknowledge pointers, rewind, ``trp_ack``, ``trp_empty``
+   * - ``rtm_decode``
+     - decode stages D1 and D2, tag address, bank, pair split, holds, replay bubbles
+   * - ``rtm_xbar``
+     - lane-to-bank crossbar, bank-stage and return-stage registers, path back to the banks
+   * - ``rtm_bank``
+     - one cache bank: two data and two tag macros, valid and LRU flops, store buffer, fill, readout, drain
+   * - ``rtm_exec``
+     - execute stage: store history, scoreboard, propagate, check, park and squash decisions
+   * - ``rtm_shadow_rf``
+     - 64 x 8 shadow tag registers, one clock gate per register
+   * - ``rtm_mq``
+     - miss and write-back queue, parked lists, line buffers, L2 request order, replay
+   * - ``rtm_trap``
+     - trap register and lost-failure count
+   * - ``rtm_cfg``
+     - configuration registers, policy table, counters, monitor side of the APB crossing
+   * - ``rtm_apb``
+     - APB3 completer on ``clk_apb``
+   * - ``rtm_ring``
+     - two 288-bit ring stages on ``clk_fab``
+   * - ``rtm_sync``, ``rtm_rst_sync``, ``rtm_icg``
+     - synchronizer, reset synchronizer and clock gate wrappers
+   * - ``rtm_sram_fifo``, ``rtm_sram_data``, ``rtm_sram_tag``
+     - SRAM macro wrappers
+
+
+2. Records and policies
+=======================
+
+A commit record follows Table II of the reference paper, cut to 128 bits. It
+carries the PC, the memory address, a 6-bit instruction class, the rs1, rs2 and
+rd shadow register numbers with their use flags, a tag operation and an 8-bit
+tag immediate. Bits 127 to 103 are reserved at the port. Slot 0 of a pair is
+older than slot 1. The bit layout and the tag semantics are given in the
+interface specification, Sections 2 and 3.
+
+The policy table has one 11-bit entry for each of the 64 classes, held in flops
+and written over APB. An entry holds the forward policy, the propagate
+operation, the memory operation and the check mask. The forward policies are
+the choices of the reference paper, Section III.C: 0 ignores the record, 1
+forwards it only if the FIFO has room, 2 forwards it and stalls commit while
+the FIFO is full, and 3 also holds commit until the record is acknowledged.
+
+Admission reads the whole policy entry of each slot and writes it into
+record bits 113 to 103 in the FIFO. Reading the propagate, memory and check
+fields at decode would put a 64-to-1 select of 11 bits by class on the decode
+path, which already carries the FIFO macro access, the shift and the 40-bit
+add (Lyddite-RTM design review, finding R10). Admission looks up the forward
+field anyway, so the other fields come from the same select at no cost in
+timing. A record
+that is read again from the FIFO after a squash also keeps the policy with
+which it was admitted. The tag base and shift are sampled at decode.
+
+The ingress stage is a skid buffer of two pairs behind a registered
+``trc_ready``, so a pair offered while ``trc_ready`` is high is never lost. A
+pair that holds a policy-2 or policy-3 record waits in the skid buffer as a
+whole until the FIFO has room. Policy-1 records that find the FIFO full are
+dropped and counted. Each admitted pair takes one FIFO entry, and a pair
+without a forwarded record takes none.
+
+FIFO entries are freed by the acknowledge pointer, which passes an entry only
+once every record in it has completed. The FIFO therefore also holds every
+record that a squash may have to read again. Held records are acknowledged in
+program order once they and every older record have completed.
+
+
+3. Pipeline and latency
+=======================
+
+All monitor logic runs on ``clk_mon``. Cycle *n* lies between edges E(n-1) and
+E(n), and E0 is the edge that accepts a record pair. The stages are listed in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 52 18
+
+   * - Cycle
+     - Stage
+     - Work
+     - Module
+   * - 0
+     - skid capture
+     - pair captured in the skid buffer at E0
+     - ``rtm_ingress``
+   * - 1
+     - admit
+     - policy lookup for both slots, drop or enqueue, FIFO macro write at E1
+     - ``rtm_ingress``, ``rtm_fifo``
+   * - 2
+     - FIFO read
+     - read address to the FIFO macros, captured at E2
+     - ``rtm_fifo``
+   * - 3
+     - D1
+     - FIFO macro access, slot masks, decode register at E3
+     - ``rtm_fifo``, ``rtm_decode``
+   * - 4
+     - D2
+     - shift and 40-bit tag address add, bank number, pair split, holds, replay bubbles
+     - ``rtm_decode``
+   * - 5
+     - crossbar
+     - lanes to banks, macro pins driven, bank-stage registers at E5
+     - ``rtm_xbar``
+   * - 6
+     - bank
+     - macro access, tag compare, way select, store-buffer overlay, bank output register
+     - ``rtm_bank``
+   * - 7
+     - return
+     - bank to lane across the ring channel, return register
+     - ``rtm_xbar``
+   * - 8
+     - execute
+     - store history, register and scoreboard reads, propagate, check, park decision, register writes
+     - ``rtm_exec``
+   * - 9
+     - trap
+     - oldest failing record to the trap register at E9
+     - ``rtm_trap``
+
+A record pair accepted at E0 that hits without a bank conflict raises
+``trp_trap`` after E9, so the accept-to-trap latency is 9 cycles, which is the
+limit of the requirements. With a single decode stage the latency would be 8
+cycles, and the ninth cycle of the limit is spent on a second decode stage. D1
+holds only the FIFO macro access (218 ps, 240 ps with the 10% derate of a
+typical-only view), and D2 holds the shift, the 40-bit add and the hold logic.
+Together they take about 1.0 to 1.3 ns (design review, finding R10), more than
+one cycle. No stage can be added without breaking the latency limit, and the
+testbench measures the latency on every workload run.
+
+Lane 0 carries slot 0 and lane 1 carries slot 1, and in any one cycle lane 0 is
+older. A pair whose two records look up the same bank is split by D2. Slot 0
+goes alone in lane 0, and slot 1 follows alone in lane 1 in the next cycle.
+Each bank therefore sees at most one lookup a cycle.
+
+Nothing stalls between decode and execute. A record that leaves D2 reaches
+execute exactly four edges later unless a squash kills it. Only D2 and the
+stages before it stall, so the bank cycle of every lookup lies exactly two
+cycles before its execute cycle. The forwarding of Section 4 depends on this.
+
+D2 applies the holds in the following table. The replay bubble overrides every
+other hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Hold
+     - Condition
+     - Reason
+   * - replay bubble
+     - ``replay_bubble`` from the miss queue is high
+     - frees an execute cycle for a replay pair
+   * - re-read
+     - first record read after a squash, until an entry of ``squash_hold_mask`` retires or is idle
+     - the resource that caused the squash is free when the record returns
+   * - store-buffer room
+     - a store to bank *b* while ``sb_count[b]`` plus the stores issued to *b* in the last 7 cycles is 2 or more
+     - the two-entry store buffer never overflows (Section 4)
+   * - bank idle
+     - a record to bank *b* while ``bank_need_idle[b]`` is high
+     - fills, readouts and drains get an idle bank cycle
+   * - bank conflict
+     - both lanes look up one bank
+     - split into two cycles
+
+The miss queue asks for an execute cycle by raising ``replay_bubble`` for one
+cycle per wanted replay slot. D2 then sends no valid lane and sets a token,
+which travels with the crossbar, bank and return registers and is never killed
+by a squash. When the return register holds the token, execute takes the miss
+queue's replay pair in that cycle instead of pipeline records. Replays thus
+need no stall between decode and execute, and the bank pipeline keeps its
+fixed timing.
+
+Execute decides a squash in cycle *x* and registers it at E(x). The squashed
+record and every younger record of cycle *x* do not commit. In cycle *x+1*
+execute ignores its inputs, and decode, the crossbar stage and the FIFO kill
+every valid record at E(x+1), tokens excepted. The FIFO read pointer rewinds to
+the squashed record at the same edge, and when the squashed record is in slot
+1, slot 0 of that entry is masked invalid when it is read again. Without a
+hold, the squashed record returns to execute in cycle *x+8*, so a squash costs
+7 execute cycles.
+
+
+4. Memory-tag forwarding and the store buffer
+=============================================
+
+A memory tag byte is written by read-modify-write of its 64-bit tag word, which
+gives the byte writes that the reference paper, Section III.D, asks of a
+metadata cache. A store's new byte is known only at execute, two cycles after
+its bank read, and the macros are written later still. Execute therefore takes
+the memory word of each record from the youngest older store among these
+sources:
+
+1. slot 0 of its own cycle, for lane 1,
+2. the store history, which holds every store of the last 4 execute cycles of
+   both lanes that went to a store buffer, with its tag word address and its
+   full merged word,
+3. otherwise the word that the bank returned, on which the bank has already
+   laid its buffered stores.
+
+A load takes its byte from that word. A store merges its byte into it and sends
+the whole word on. A record whose lookup missed uses no word.
+
+Four cycles of history cover every store that the bank could not see. A store
+that executes in cycle *s* is in the execute output register at E(s), in the
+path-back register at E(s+1) and in the store buffer at E(s+2), so the bank
+overlays it from cycle *s+3* on. A lookup that executes in cycle *t* read the
+bank in cycle *t-2*, because nothing stalls between the two. It therefore sees
+the store at the bank when *t-2* is at least *s+3*, and it finds the store in
+the history when *s* lies between *t-4* and *t-1*. A store that drains from
+the buffer into the macros is seen either in the buffer or in the macro at the
+lookup's bank cycle, because drains use only cycles without a lookup.
+
+Each bank has a store buffer of two entries, each holding set, way, word, tag
+and data. A store that arrives for a word already buffered overwrites that
+entry, unless the entry is draining in that cycle. The buffer drains in idle
+cycles, writing the data word and the tag word (dirty bit set) of its way. Its
+contents are laid over the macro word of a lookup with the same set, word and
+hit way during the bank cycle. Its occupancy is reported to decode as
+``sb_count[b]``.
+
+Decode keeps the buffer from overflowing. A store issued at D2 reaches the
+buffer six edges later, and the registered occupancy shows it one edge after
+that, so decode counts the stores that it issued to each bank in the last 7
+cycles. It holds a store to bank *b* while ``sb_count[b]`` plus that count is
+2 or more. Stores that miss or are squashed stay in the count until they age
+out, which errs on the safe side.
+
+Fills, readouts and drains need cycles in which the bank has no lookup. They
+are served one at a time, with this priority: a drain when the buffer is full,
+then a readout, then a fill, then a drain. A bank that has waited 4 cycles or
+more for an idle cycle raises ``bank_need_idle[b]``, and decode holds every
+record for that bank until it falls. Stores replayed by the miss queue never
+use the store buffer (Section 5.7).
+
+
+5. Metadata cache and miss queue
+================================
+
+5.1 Organization
+----------------
+
+Each of the four banks holds two ways of 64 sets with 32-byte lines of four
+64-bit words. The tag byte address is divided into fields as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Field
+     - Bits
+     - Use
+   * - byte
+     - [2:0]
+     - byte in the 64-bit tag word
+   * - word
+     - [4:3]
+     - word in the line
+   * - bank
+     - [6:5]
+     - bank
+   * - set
+     - [12:7]
+     - set in the bank
+   * - tag
+     - [39:13]
+     - tag compare, 27 bits
+   * - line
+     - [39:5]
+     - L2 line address
+
+The macros are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 10 10 36
+
+   * - Macro
+     - Size (um)
+     - Per bank
+     - Total
+     - Use
+   * - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 2
+     - 8
+     - data, one per way, address {set, word}
+   * - ``fakeram7_64x28``
+     - 14.63 x 6.0
+     - 2
+     - 8
+     - tag, one per way, {dirty, tag[26:0]}
+   * - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - ``-``
+     - 4
+     - trace FIFO, 64 entries of 256 bits, both clocks on ``clk_mon``
+
+Valid bits (2 x 64) and LRU bits (64) are flops in each bank, so a monitor
+reset empties the cache in one cycle. A lookup drives the macro pins in cycle
+5 from the decode register through the crossbar, and the bank output register
+takes hit, way and the overlaid word at E6. A hit makes its way the most
+recently used.
+
+5.2 Parking
+-----------
+
+Misses are found at the bank, two stages after decode, so register hazards are
+resolved at execute and never by a stall at decode. The scoreboard holds a
+pending bit for each shadow register and the entry that will write it. Execute
+reads it for rs1, rs2 and rd of both lanes.
+
+A record parks in entry *e*'s list, and its rd becomes pending under *e*, when
+one of these holds:
+
+* it misses, and either joins the entry of its line or allocates a new one,
+* it reads or writes a register pending under *e*,
+* it is in lane 1 behind a lane-0 record that parked in *e*, and it reads or
+  writes that record's rd.
+
+A record that hit but parks for a register captures its memory byte. A parked
+record keeps its non-pending source tags, PC, policy fields, rd, tag operation
+and immediate, byte index, sequence number and held bit. Stores never park for
+a register reason. Records that do not park go on, so independent records run
+under up to ``MQ_ENTRIES`` misses.
+
+5.3 Squash and re-read
+----------------------
+
+A record that cannot park is squashed with every younger record in flight and
+read again from the FIFO. The causes are listed in the following table, with
+the entries that release the re-read hold. The hold ends when any one of them
+retires or is idle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Cause
+     - Hold released by
+   * - the list of the entry holds 4 records
+     - that entry
+   * - every entry is busy
+     - any entry
+   * - both ways of the set are reserved
+     - the entries that reserved them
+   * - the record is pending under two entries
+     - those entries
+   * - a store or tag write hits while its source register is pending
+     - the entry of that register
+   * - a store or tag write misses while its source is pending under another entry
+     - that entry
+   * - a miss whose line's entry is already woken
+     - that entry
+   * - a register pending under a woken entry
+     - that entry
+   * - a second allocation in one cycle
+     - no hold, read again at once
+
+A store or tag write whose source is pending would change memory behind
+younger hits, so it is squashed rather than parked. Decode holds the re-read
+record until the resource is free, so each cause squashes a record at most
+once.
+
+5.4 Victim reservation
+----------------------
+
+Allocation happens at execute. The victim is an unreserved invalid way of the
+set, else its unreserved least recently used way. The victim's valid bit is
+cleared at the allocating edge, so no later lookup hits it and no later miss
+picks it. A readout is requested if the victim was valid. It starts no earlier
+than 6 cycles after the allocation, and only while no buffer entry matches the
+set and way. Stores that hit the victim before its invalidation therefore reach
+the macro or the buffer first and are carried into the write-back. The readout
+reads the tag word (with the dirty bit) and word 0, then words 1 to 3 only if
+the line is dirty. A clean victim is not written back.
+
+5.5 Write-back ordering
+-----------------------
+
+L2 requests leave in allocation order through one request FIFO of entry
+numbers. An entry sends its write-back first, if its victim is dirty and once
+its readout is done, and then its line read. A later miss to an evicted line
+therefore reaches the L2 after that line's write-back. The L2 must serve the
+requests to one line in acceptance order (interface specification, Section
+11).
+
+5.6 Refill
+----------
+
+The L2 answers a read with one 256-bit beat tagged with the entry number, and
+responses may return in any order across entries. The beat is written into the
+entry's line buffer, and the entry is woken.
+
+5.7 Replay
+----------
+
+A woken entry replays its list in program order, two records per replay slot,
+one ``replay_bubble`` per slot. Replayed loads take their byte from the line
+buffer. Replayed stores and tag writes merge their byte into the line buffer
+and never use a store buffer. The last replay clears the scoreboard bits that
+are still under the entry.
+
+5.8 Fill
+--------
+
+The fill starts after the last replay. It writes words 0 to 3 and the tag word
+of the reserved way in idle bank cycles, with the dirty bit set if any replayed
+store or tag write changed the line, and then sets the way valid and most
+recently used. A fill that ran alongside the replays could overwrite a replayed
+store, so it waits for them.
+
+5.9 Entry retirement
+--------------------
+
+The entry retires 3 cycles after its fill completes. A lookup that read the
+bank in the cycle of the fill's completion or earlier reaches execute within
+two cycles and still finds the entry woken, so it is squashed and read again
+after the retirement, when it hits. No such lookup allocates a second entry or
+fetches the line a second time.
+
+5.10 One allocation per cycle
+-----------------------------
+
+Execute allocates at most one entry a cycle. The victim query is a single port
+into the valid and LRU flops, and one allocation a cycle keeps the victim
+choice and the request order simple. A second miss in the same cycle that needs
+an entry of its own is squashed and read again at once. On the workload of
+Section 6 this happens in fewer than 0.01% of cycles.
+
+5.11 Protocol models
+--------------------
+
+The L2 message protocol and the lookup, store-buffer and miss pipeline are
+model-checked in Murphi (``make model``), each at two entries, one set of two
+ways and two registers. The pipeline model has the forwarding, parking, squash,
+victim, replay, fill and retirement rules above and checks that every record
+executes exactly once in program order with the tags of a sequential
+execution. The models are planned. Their results, and what they leave out, are
+given in the run records.
+
+
+6. Throughput
+=============
+
+Throughput is measured by the testbench's sustained workload. The core model
+offers two records every cycle, all classes forwarded with policy 2. Of the
+records, 25% are loads and 15% are stores. Half of the loaded registers are
+read within the next four records. 2% of the lookups miss, and a quarter of
+the victims are dirty. The L2 model accepts one request a cycle and answers 20
+cycles after accepting it.
+
+The plan estimate adds the cycles that each record costs beyond the peak of
+two a cycle. The terms are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - Term
+     - Derivation
+     - Cycles per record
+   * - peak issue
+     - two records a cycle
+     - 0.500
+   * - bank conflict splits
+     - 0.4 x 0.4 memory pairs x 1/4 same bank, one cycle each, per two records
+     - 0.020
+   * - store-buffer room holds
+     - 0.075 stores a bank a cycle over about 8 counted cycles gives 2 or more others for 12% of stores, about 2.5 cycles each, 0.15 x 0.12 x 2.5
+     - 0.045
+   * - replay bubbles
+     - 0.4 x 0.02 = 0.008 misses per record, at most 2 bubbles each
+     - 0.016
+   * - bank idle holds, full queue
+     - banks are idle 80% of cycles, and about 0.5 of 8 entries are busy
+     - below 0.001
+   * - squashes
+     - 0.008 misses per record x fraction *f* whose list fills x about 30 cycles of flush and hold
+     - 0.24 *f*
+
+The sum is 0.581 + 0.24 *f* cycles per record. Without list-full squashes
+(*f* = 0) the estimate is 1.72 records a cycle. The requirement of 1.6
+records a cycle (0.625 cycles per record) holds while *f* stays below 0.18,
+that is, while fewer than about one miss in six fills its list of four. A
+full list costs about as much as a stall on the miss, because the re-read
+record waits until the entry retires. The estimate does not change between 4
+and 12 entries, because the queue is rarely full at this miss rate. These are
+plan figures. The measured figures at 4, 8 and 12 entries are given in the run
+records.
+
+
+7. Clocks, resets and crossings
+===============================
+
+The three clocks are listed in the following table. They are mutually
+asynchronous.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Clock
+     - Frequency
+     - Logic
+   * - ``clk_mon``
+     - 820 MHz, 850 MHz (ECO)
+     - all monitor logic, the FIFO macros (both clock pins) and the bank macros
+   * - ``clk_fab``
+     - 1.0 GHz
+     - the 576 flops of the two ring stages only
+   * - ``clk_apb``
+     - 200 MHz
+     - the APB completer
+   * - all three in ``shift``
+     - 100 MHz
+     - scan shift
+
+Each reset has its own synchronizer (``rtm_rst_sync``), which asserts
+asynchronously and releases after two flops. All other flops use synchronous
+reset from the synchronizer output, because ASAP7 has no scan flop with an
+asynchronous reset. In ``scan_mode`` the reset port drives the synchronizer
+output directly. Datapath payload flops have no reset. The port handshakes that
+must stop at once (``trc_ready``, ``l2_req_valid``, ``l2_rsp_ready``) are ANDed
+with the monitor synchronizer output, and ``trp_empty`` is ORed with the reset
+state, so they change when the reset is asserted and not one edge later.
+
+A reset of one domain alone does the following:
+
+* ``rst_mon_n`` returns the skid buffer, the FIFO pointers, the pipeline, the
+  cache valid and LRU bits, the store buffers, the miss queue, the scoreboard,
+  the trap state, the counters and the configuration to their reset values.
+  Every class is then ignored. The trace and L2 ports accept nothing,
+  ``trp_empty`` is high, and a pending trap is withdrawn. APB accesses end with
+  an error.
+* ``rst_apb_n`` returns the APB completer to idle and drops its request. The
+  completer raises no new request until the monitor side's acknowledge is low,
+  so a half-done handshake finishes cleanly.
+* ``rst_fab_n`` clears both ring stages to zero, the idle flit, and stops the
+  input from being captured.
+
+The port behaviour of each reset, and of an access in the first cycle after
+it, is specified in the interface specification, Section 9.
+
+The APB completer passes each access to the configuration registers on
+``clk_mon`` by a four-phase request and acknowledge. The request and the
+acknowledge each cross through a two-flop synchronizer (``rtm_sync``). The
+address, data and write registers behind the request have no reset, so they
+stay stable while the monitor side may still sample them, even across an APB
+reset. The monitor's read data and error are held stable while its
+acknowledge is high. The monitor domain's reset state also crosses into
+``clk_apb`` through an ``rtm_sync``, so the completer can end an access with an
+error while the monitor is in reset. After a monitor reset, a request that is
+already high is answered with an error acknowledge and no register change,
+which covers a reset too short for the APB side to see. No other signal crosses
+a domain.
+
+
+8. Test
+=======
+
+The block has full scan in 16 chains, each inside one clock domain, so no
+lockup latches are needed. The chains are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Chains
+     - Clock
+     - Contents
+   * - 14
+     - ``clk_mon``
+     - every monitor flop, balanced by location
+   * - 1
+     - ``clk_fab``
+     - the 576 ring flops
+   * - 1
+     - ``clk_apb``
+     - the flops of the APB completer
+
+The flops are swapped to ``SDFHx*`` scan flops after placement and stitched by
+location. ``scan_out`` is tied low in the RTL and is driven by the stitched
+chains. Clock gates (``ICGx*`` behind ``rtm_icg``, test enable on ``scan_en``)
+sit on each shadow register's write enable, on each bank's registers and macro
+enables, on the FIFO write and read sides, and on each policy-table entry. The
+``shift`` mode holds ``scan_en`` and ``scan_mode`` at 1 by case analysis and
+clocks all three domains at 10 ns. A scan shift simulation passes a pattern
+through every chain.
+
+
+9. Floorplan
+============
+
+The core is sized from the synthesized cell area and the macro area at 52%
+utilization, as a rectangle of about 2.2:1 with the long side east-west. The
+macro area is derived in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Macro
+     - Count x size (um)
+     - Area (um\ :sup:`2`)
+   * - ``fakeram_256x64``
+     - 8 x 16.72 x 42.0
+     - 5,617.9
+   * - ``fakeram7_64x28``
+     - 8 x 14.63 x 6.0
+     - 702.2
+   * - ``fakeregfile_64x64``
+     - 4 x 8.36 x 28.0
+     - 936.3
+   * - total
+     -
+     - 7,256.5
+
+With the first estimate of 6,400 um\ :sup:`2` of cells, the core needs
+(6,400 + 7,256.5) / 0.52 = 26,262 um\ :sup:`2`. At 2.2:1 this is 240.4 x
+109.3 um, which is rounded to 240 x 110 um (26,400 um\ :sup:`2`, 51.7%
+utilization, 2.18:1). These are plan figures. The measured cell area and the
+outline used are given in the run records.
+
+The arrangement is shown below.
+
+.. code-block:: text
+
+    north                         l2_ pins (center)
+   +----------------------------------------------------------------------+
+   | [D0|col|D1][T T]      miss queue, L2 interface      [T T][D1|col|D0] |
+   | bank 2                                                        bank 3 |
+   W fab_ring_in -> stage 1 ====== ring channel, 26 um ====== stage 2 ->  E
+   | bank 0                                                        bank 1 |
+   | [D0|col|D1][T T]     lanes, shadow RF, crossbar     [T T][D1|col|D0] |
+   |          apb     FIFO macros, ingress, trap        scan              |
+   +----------------------------------------------------------------------+
+    south     apb_ (west)      trc_ trp_ (center)      scan_ (east)
+
+Each bank is about 65 x 42 um. Its two data macros are mirrored so that their
+pin edges (all signal pins of these macros lie on one edge, on M4) face a
+central column of bank logic. Its two tag macros are stacked beside the pair
+on the side toward the die center, with their pins facing a channel of at
+least 5 um. The tag compare, way select and store buffer stay in that column,
+next to the macro access. The data pair takes 2 x 16.72 = 33.4 um and the tag
+macros 14.6 um, which leaves about 17 um for the column and the tag channel.
+Banks 0 and 1 sit in the south-west and south-east corners, banks 2 and 3 in
+the north corners, flush with the core edges. The banks take 2 x 42 = 84 um of
+the 110 um height, which leaves a channel of about 26 um at mid-height on both
+the west and east edges.
+
+The ring runs through that channel on M4 and M6. Stage 1 sits in a column just
+inside the west edge and stage 2 just inside the east edge, and no soft
+blockage covers these columns. The 288 pins of each edge fit the channel
+easily. At one pin on every second track, 144 pins on M4 (48 nm pitch) take
+13.8 um and 144 pins on M6 (64 nm pitch) take 18.4 um. The ring splits the
+macro field, so the return path from banks 2 and 3 and the L2 refill into
+banks 0 and 1 cross it.
+
+The lanes, the shadow register file and the crossbar sit at the center, about
+equally far from all four banks. The FIFO macros (4 x 8.36 = 33.4 um side by
+side) and the ingress sit at the south center behind the ``trc_`` and
+``trp_`` pins, and the miss queue and L2 interface at the north center behind
+the ``l2_`` pins. Macros have halos, and the channel mouths between macros get
+soft blockages. The pin groups are placed by script as listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 26 16 30
+
+   * - Group
+     - Edge
+     - Pins
+     - Length at 2 tracks a pin on M5
+   * - ``l2_``
+     - north, center
+     - 560
+     - 53.8 um
+   * - ``trc_``, ``trp_``
+     - south, center
+     - 300
+     - 28.8 um
+   * - ``apb_``
+     - south, west part
+     - 81
+     - 7.8 um
+   * - ``scan_``
+     - south, east part
+     - 34
+     - 3.3 um
+   * - ``fab_ring_in``
+     - west, mid-height
+     - 288
+     - M4 and M6, see above
+   * - ``fab_ring_out``
+     - east, mid-height
+     - 288
+     - M4 and M6, see above
+
+Each clock and reset pin sits with the interface of its domain. ``clk_mon``
+and ``rst_mon_n`` lie at the south center, ``clk_apb`` and ``rst_apb_n`` with
+the ``apb_`` pins, and ``clk_fab`` and ``rst_fab_n`` on the west edge beside
+the ring inputs. No pin lies in front of a macro. The CI floorplan check holds the
+utilization, keep-outs, pin sides, macro orientation, scan chains and routing
+layers to this section.
+
+
+10. Power
+=========
+
+Signals use M1 to M7. The grid uses the M1 and M2 cell rails and straps on M5
+to M9, denser over the banks, and its top straps on M9 are the block's supply
+pins. The macros' supply pins are M4 stripes across each macro, which the M5
+straps over the macros reach. The macro power is stated in the requirements
+and summed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 20 20
+
+   * - Macro
+     - Count
+     - Power each
+     - Total
+   * - ``fakeram_256x64``
+     - 8
+     - 4.0 mW
+     - 32.0 mW
+   * - ``fakeram7_64x28``
+     - 8
+     - 1.0 mW
+     - 8.0 mW
+   * - ``fakeregfile_64x64``
+     - 4
+     - 1.5 mW
+     - 6.0 mW
+   * - total
+     - 20
+     -
+     - 46.0 mW
+
+Each bank draws 10 mW of macro power, and the macros together draw 73 mA at
+0.63 V. The cell power comes from the sustained workload's activity on the
+final netlist. The measured figure is given in the run records.
+
+The static drop limit is 3% on each rail at the slow corner, 0.03 x 0.63 V =
+18.9 mV on VDD and on VSS. The block is one level, so the whole 18.9 mV belongs
+to it, counted from its M9 supply pins. The chip grid's own drop to those pins
+adds to it and lies within the chip's budget. The macro Liberty views are
+typical only, so power figures that rest on them are estimates. The measured
+drop is given in the run records.
+
+
+11. Timing budgets
+==================
+
+Every timed path includes the scan flops and clock gates, the 5% OCV derate on
+cells and nets (early and late), and a 10% derate on the macros, whose Liberty
+views are typical only (218 ps access, 240 ps derated). The setup uncertainty
+is 3% of each period and the hold uncertainty is 8 ps. The periods and
+uncertainties are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 18 18 20
+
+   * - Clock
+     - Mode
+     - Period (ps)
+     - Setup unc. (ps)
+     - Hold unc. (ps)
+   * - ``clk_mon``, base
+     - func
+     - 1219.5
+     - 36.6
+     - 8
+   * - ``clk_mon``, ECO
+     - func
+     - 1176.5
+     - 35.3
+     - 8
+   * - ``clk_fab``
+     - func
+     - 1000.0
+     - 30.0
+     - 8
+   * - ``clk_apb``
+     - func
+     - 5000.0
+     - 150.0
+     - 8
+   * - all three
+     - shift
+     - 10000.0
+     - 300.0
+     - 8
+
+The port budgets give the share of the period used outside the block, set as
+input and output delays from the mean clock arrival at the port registers.
+The block's own part is the rest of the period less the setup uncertainty. The
+budgets are derived in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 12 16 16 18
+
+   * - Ports
+     - Clock
+     - Outside
+     - Outside (ps)
+     - Inside (ps)
+     - Inside at 850 MHz (ps)
+   * - ``trc_``, ``trp_``
+     - ``clk_mon``
+     - 45%
+     - 548.8
+     - 634.1
+     - 611.8
+   * - ``l2_``
+     - ``clk_mon``
+     - 50%
+     - 609.8
+     - 573.1
+     - 553.0
+   * - ``fab_``
+     - ``clk_fab``
+     - 40%
+     - 400.0
+     - 570.0
+     - ``-``
+   * - ``apb_``
+     - ``clk_apb``
+     - 40%
+     - 2000.0
+     - 2850.0
+     - ``-``
+
+At 850 MHz the outside shares are 529.4 ps and 588.2 ps. The ``scan_`` ports
+are constrained in ``shift`` mode only. The crossing paths of Section 7 are
+bounded by a maximum delay of one ``clk_mon`` period, without clock latency and
+without a hold check, because their data is held stable for at least two
+destination edges before it is used. The ring stages touch no other logic, and
+every port register sits next to its pins.
+
+The paths to watch are these:
+
+* Execute is the hardest unit and is built and placed first. It holds 64-to-1
+  reads of tags and pending bits on four ports, the store-history compares, two
+  dependent propagates, the park decision and the register write enables.
+* D1 holds the FIFO macro access (240 ps derated), and D2 the shift, the 40-bit
+  add, the bank number and the holds.
+* In the bank stage the macro access leaves 1219.5 - 36.6 - 240 = 943 ps for
+  the 27-bit compare, the 64-bit way select and the overlay.
+* The crossbar and return wires are about 120 um long each and cross the ring
+  channel.
+
+The measured slack of each mode and corner is given in the run records.
+
+
+12. ECO budget
+==============
+
+The base revision signs off at 820 MHz. The ECO revision then reaches 850 MHz
+with the RTL, floorplan, macros, pins, power grid and clock tree frozen. The
+period shrinks by 43.0 ps and the setup uncertainty by 1.3 ps, so every path
+loses 41.7 ps of slack. ECO rounds may resize, swap threshold voltage, and add
+or move cells, within the limits in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Limit
+     - Value
+   * - instances changed, all rounds
+     - at most 4%, about 1,920 of 48,000
+   * - SLVT cells
+     - at most 32% of cells
+   * - SLVT cells in the base revision
+     - at most 25%, leaving about 3,360 cells of headroom
+   * - local density on the execute and bank paths, base
+     - below 70%
+
+Each round is a script on the routed database. It is proved equivalent to the
+frozen RTL and signed off again at 850 MHz, and its WNS and TNS are recorded in
+the run records.
