@@ -1,0 +1,22 @@
+// ============================================================================
+// rtm_icg.sv : latch-based integrated clock gate
+// ============================================================================
+
+module rtm_icg (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!clk) begin
+      enable_latch = enable | test_enable;
+    end
+  end
+
+  assign gated_clk = clk & enable_latch;
+
+endmodule
