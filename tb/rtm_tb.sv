@@ -1,0 +1,1952 @@
+// ============================================================================
+// rtm_tb.sv : self-checking top-level testbench of the monitor
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module rtm_tb;
+
+  import rtm_pkg::*;
+  import rtm_model_pkg::*;
+  import rtm_bench_pkg::*;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+  real  period_ns = 1.2195;
+  logic clk_mon   = 1'b0;
+  logic clk_fab   = 1'b0;
+  logic clk_apb   = 1'b0;
+  logic rst_mon_n = 1'b0;
+  logic rst_fab_n = 1'b0;
+  logic rst_apb_n = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.2195;
+    end
+    #0.37;
+    forever begin
+      clk_mon = 1'b1;
+      #(period_ns / 2.0);
+      clk_mon = 1'b0;
+      #(period_ns / 2.0);
+    end
+  end
+
+  initial begin
+    #0.11;
+    forever begin
+      clk_fab = 1'b1;
+      #0.5;
+      clk_fab = 1'b0;
+      #0.5;
+    end
+  end
+
+  initial begin
+    #1.73;
+    forever begin
+      clk_apb = 1'b1;
+      #2.5;
+      clk_apb = 1'b0;
+      #2.5;
+    end
+  end
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+  logic [1:0]   trc_valid   = 2'b00;
+  logic [127:0] trc_rec0    = '0;
+  logic [127:0] trc_rec1    = '0;
+  logic         trc_ready;
+  logic         trp_trap;
+  logic [3:0]   trp_cause;
+  logic [31:0]  trp_pc;
+  logic         trp_pack    = 1'b0;
+  logic [1:0]   trp_ack;
+  logic         trp_empty;
+  logic         l2_req_valid;
+  logic         l2_req_ready;
+  logic         l2_req_write;
+  logic [34:0]  l2_req_addr;
+  logic [255:0] l2_req_data;
+  logic [3:0]   l2_req_id;
+  logic         l2_rsp_valid;
+  logic         l2_rsp_ready;
+  logic [255:0] l2_rsp_data;
+  logic [3:0]   l2_rsp_id;
+  logic [287:0] fab_ring_in;
+  logic [287:0] fab_ring_out;
+  logic         apb_psel    = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite  = 1'b0;
+  logic [11:0]  apb_paddr   = '0;
+  logic [31:0]  apb_pwdata  = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         scan_en     = 1'b0;
+  logic         scan_mode   = 1'b0;
+  logic [15:0]  scan_in     = '0;
+  logic [15:0]  scan_out;
+
+  rtm dut (
+    .clk_mon      (clk_mon),
+    .clk_fab      (clk_fab),
+    .clk_apb      (clk_apb),
+    .rst_mon_n    (rst_mon_n),
+    .rst_fab_n    (rst_fab_n),
+    .rst_apb_n    (rst_apb_n),
+    .trc_valid    (trc_valid),
+    .trc_rec0     (trc_rec0),
+    .trc_rec1     (trc_rec1),
+    .trc_ready    (trc_ready),
+    .trp_trap     (trp_trap),
+    .trp_cause    (trp_cause),
+    .trp_pc       (trp_pc),
+    .trp_pack     (trp_pack),
+    .trp_ack      (trp_ack),
+    .trp_empty    (trp_empty),
+    .l2_req_valid (l2_req_valid),
+    .l2_req_ready (l2_req_ready),
+    .l2_req_write (l2_req_write),
+    .l2_req_addr  (l2_req_addr),
+    .l2_req_data  (l2_req_data),
+    .l2_req_id    (l2_req_id),
+    .l2_rsp_valid (l2_rsp_valid),
+    .l2_rsp_ready (l2_rsp_ready),
+    .l2_rsp_data  (l2_rsp_data),
+    .l2_rsp_id    (l2_rsp_id),
+    .fab_ring_in  (fab_ring_in),
+    .fab_ring_out (fab_ring_out),
+    .apb_psel     (apb_psel),
+    .apb_penable  (apb_penable),
+    .apb_pwrite   (apb_pwrite),
+    .apb_paddr    (apb_paddr),
+    .apb_pwdata   (apb_pwdata),
+    .apb_prdata   (apb_prdata),
+    .apb_pready   (apb_pready),
+    .apb_pslverr  (apb_pslverr),
+    .scan_en      (scan_en),
+    .scan_mode    (scan_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  rtm_tb_l2 l2 (
+    .clk       (clk_mon),
+    .rst_n     (rst_mon_n),
+    .req_valid (l2_req_valid),
+    .req_ready (l2_req_ready),
+    .req_write (l2_req_write),
+    .req_addr  (l2_req_addr),
+    .req_data  (l2_req_data),
+    .req_id    (l2_req_id),
+    .rsp_valid (l2_rsp_valid),
+    .rsp_ready (l2_rsp_ready),
+    .rsp_data  (l2_rsp_data),
+    .rsp_id    (l2_rsp_id)
+  );
+
+  bit ring_armed = 1'b0;
+
+  rtm_tb_ring ring (
+    .clk      (clk_fab),
+    .rst_n    (rst_fab_n),
+    .armed    (ring_armed),
+    .ring_in  (fab_ring_in),
+    .ring_out (fab_ring_out)
+  );
+
+  rtm_model model = new();
+  rtm_bench bench = new(model);
+
+  // ==========================================================================
+  // Core model state
+  // ==========================================================================
+  string       test_name      = "";
+  int          seed           = 1;
+  bit          armed          = 1'b0;
+
+  pair_t       current;
+  bit          have_current   = 1'b0;
+  int          gap_left       = 0;
+  bit          accepted_last  = 1'b0;
+  bit          drained        = 1'b1;
+  int          idle_cycles    = 0;
+
+  // Trap acknowledge: 0 always high, 1 after pack_delay cycles, 2 never, 3 random
+  int          pack_mode      = 0;
+  int          pack_delay     = 0;
+  int          trap_age       = 0;
+  bit          prev_trap      = 1'b0;
+  bit          prev_pack      = 1'b0;
+  logic [3:0]  prev_cause     = '0;
+  logic [31:0] prev_pc        = '0;
+  int          reset_edges    = 0;
+  int          since_reset    = 100;
+  int          stall_edges    = 0;
+
+  // ==========================================================================
+  // Core process: trap, acknowledge and empty checks, acceptance, next offer
+  // ==========================================================================
+
+  // A reset pulse shorter than a cycle still clears the monitor
+  bit reset_pulse = 1'b0;
+
+  always @(negedge rst_mon_n) begin
+    reset_pulse = 1'b1;
+  end
+
+  always @(posedge clk_mon) begin
+    bit accepted;
+    accepted = 1'b0;
+    bench.cycle++;
+
+    // Monitor reset
+    if (!rst_mon_n || reset_pulse) begin
+      if (reset_edges == 0 && armed) begin
+        bench.monitor_reset_seen();
+      end
+      reset_pulse = 1'b0;
+      reset_edges++;
+      since_reset = 0;
+      if (armed && reset_edges > 1 && trp_trap) begin
+        mismatch("trp_trap still high during a monitor reset");
+      end
+      if (armed && l2_req_valid) begin
+        mismatch("l2_req_valid high during a monitor reset");
+      end
+    end else begin
+      reset_edges = 0;
+      if (since_reset < 100) begin
+        since_reset++;
+      end
+    end
+
+    if (armed && rst_mon_n && since_reset > 0) begin
+
+      // Trap port
+      if (trp_trap) begin
+        bench.trap_high++;
+      end
+      if (prev_trap && !prev_pack) begin
+        if (!trp_trap || trp_cause != prev_cause || trp_pc != prev_pc) begin
+          mismatch($sformatf("trap pc %h changed or fell before trp_pack", prev_pc));
+        end
+      end
+      if (prev_trap && prev_pack && trp_trap) begin
+        mismatch($sformatf("trap pc %h still high the cycle after trp_pack", trp_pc));
+      end
+      if (trp_trap && !(prev_trap && !prev_pack)) begin
+        bench.new_trap(trp_pc, trp_cause);
+      end
+
+      // Acknowledges
+      if (trp_ack == 2'd3) begin
+        mismatch("trp_ack reports three records in one cycle");
+      end
+      for (int i = 0; i < int'(trp_ack); i++) begin
+        if (bench.held_q.size() == 0) begin
+          mismatch("trp_ack with no held record outstanding");
+        end else begin
+          bench.acknowledge(bench.held_q.pop_front());
+          bench.held_out--;
+        end
+      end
+
+      // Empty flag
+      if (since_reset > 4) begin
+        if (accepted_last && trp_empty) begin
+          mismatch("trp_empty high in the cycle after an acceptance");
+        end
+        if (trp_empty && bench.held_out != 0) begin
+          mismatch($sformatf("trp_empty high with %0d held records not acknowledged", bench.held_out));
+          bench.held_out = 0;
+          bench.held_q.delete();
+        end
+        if (trp_empty && l2.pending.size() != 0) begin
+          mismatch("trp_empty high while an L2 read is outstanding");
+        end
+      end
+    end
+
+    // Acceptance
+    if (trc_valid != 2'b00 && trc_ready) begin
+      if (!rst_mon_n) begin
+        mismatch("trace pair accepted during a monitor reset");
+      end
+      accepted = 1'b1;
+      if (armed) begin
+        bench.accept_pair(current);
+      end
+      have_current = 1'b0;
+    end else if (trc_valid != 2'b00) begin
+      stall_edges++;
+    end
+    accepted_last = accepted;
+
+    // Held commit is released by the acknowledge or by trp_empty
+    if (since_reset == 0) begin
+      bench.held_out = 0;
+    end
+
+    // Next offer
+    if (!have_current && bench.offer_q.size() > 0) begin
+      current      = bench.offer_q.pop_front();
+      have_current = 1'b1;
+      gap_left     = current.gap;
+    end
+    if (have_current && bench.held_out == 0 && gap_left > 0) begin
+      gap_left--;
+    end
+    if (have_current && bench.held_out == 0 && gap_left == 0) begin
+      trc_valid <= current.valid;
+      trc_rec0  <= current.rec0;
+      trc_rec1  <= current.rec1;
+    end else begin
+      trc_valid <= 2'b00;
+    end
+
+    // Trap acknowledge from the core
+    trap_age = trp_trap ? trap_age + 1 : 0;
+    case (pack_mode)
+      0:       trp_pack <= 1'b1;
+      1:       trp_pack <= trp_trap && (trap_age > pack_delay);
+      2:       trp_pack <= 1'b0;
+      default: trp_pack <= 1'($urandom_range(1));
+    endcase
+
+    drained = (bench.offer_q.size() == 0) && !have_current;
+    if (drained && trp_empty && l2.idle() && bench.held_out == 0 && since_reset > 4) begin
+      idle_cycles++;
+    end else begin
+      idle_cycles = 0;
+    end
+
+    prev_trap  = trp_trap && rst_mon_n;
+    prev_pack  = trp_pack;
+    prev_cause = trp_cause;
+    prev_pc    = trp_pc;
+  end
+
+  // Port gating while the monitor is in reset
+  always @(negedge clk_mon) begin
+    if (armed && !rst_mon_n) begin
+      if (trc_ready) begin
+        mismatch("trc_ready high during a monitor reset");
+      end
+      if (l2_req_valid) begin
+        mismatch("l2_req_valid high during a monitor reset");
+      end
+      if (l2_rsp_ready) begin
+        mismatch("l2_rsp_ready high during a monitor reset");
+      end
+      if (!trp_empty) begin
+        mismatch("trp_empty low during a monitor reset");
+      end
+    end
+    if (armed && rst_mon_n && since_reset > 4) begin
+      if ($isunknown({trc_ready, trp_trap, trp_ack, trp_empty, l2_req_valid, l2_rsp_ready})) begin
+        mismatch("unknown value on a control output");
+      end
+    end
+  end
+
+  // ==========================================================================
+  // APB master
+  // ==========================================================================
+  event apb_setup_edge;
+  event apb_start_edge;
+
+  // Requests go to one master process, so each call site stays small
+  bit          apb_request   = 1'b0;
+  bit          apb_req_write = 1'b0;
+  logic [11:0] apb_req_addr  = '0;
+  logic [31:0] apb_req_wdata = '0;
+  logic [31:0] apb_rsp_rdata = '0;
+  bit          apb_rsp_err   = 1'b0;
+  bit          apb_rsp_abort = 1'b0;
+
+  initial begin : apb_master
+    int waits;
+    forever begin
+      wait (apb_request);
+      apb_rsp_rdata = '0;
+      apb_rsp_err   = 1'b0;
+      apb_rsp_abort = 1'b0;
+      @(posedge clk_apb);
+      apb_psel    <= 1'b1;
+      apb_penable <= 1'b0;
+      apb_pwrite  <= apb_req_write;
+      apb_paddr   <= apb_req_addr;
+      apb_pwdata  <= apb_req_wdata;
+      -> apb_start_edge;
+      @(posedge clk_apb);
+      -> apb_setup_edge;
+      apb_penable <= 1'b1;
+      waits = 0;
+      forever begin
+        @(posedge clk_apb);
+        if (!rst_apb_n) begin
+          apb_rsp_abort = 1'b1;
+          break;
+        end
+        if (apb_pready) begin
+          apb_rsp_rdata = apb_prdata;
+          apb_rsp_err   = apb_pslverr;
+          break;
+        end
+        waits++;
+        if (waits > 200) begin
+          mismatch($sformatf("APB access to %h never completed", apb_req_addr));
+          apb_rsp_abort = 1'b1;
+          break;
+        end
+      end
+      apb_psel    <= 1'b0;
+      apb_penable <= 1'b0;
+      apb_request  = 1'b0;
+    end
+  end
+
+  task automatic apb_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit err, output bit aborted);
+    wait (!apb_request);
+    apb_req_write = write;
+    apb_req_addr  = addr;
+    apb_req_wdata = wdata;
+    apb_request   = 1'b1;
+    wait (!apb_request);
+    rdata   = apb_rsp_rdata;
+    err     = apb_rsp_err;
+    aborted = apb_rsp_abort;
+  endtask
+
+  task automatic apb_write(input logic [11:0] addr, input logic [31:0] data);
+      logic [31:0] rdata;
+    bit          err;
+    bit          aborted;
+    apb_transfer(1'b1, addr, data, rdata, err, aborted);
+    if (err || aborted) begin
+      mismatch($sformatf("APB write %h to %h ended with error %0d", data, addr, err));
+    end
+  endtask
+
+  task automatic apb_read(input logic [11:0] addr, output logic [31:0] data);
+      bit err;
+    bit aborted;
+    apb_transfer(1'b0, addr, '0, data, err, aborted);
+    if (err || aborted) begin
+      mismatch($sformatf("APB read of %h ended with error", addr));
+    end
+  endtask
+
+  task automatic apb_expect(input logic [11:0] addr, input logic [31:0] expected, input string what);
+      logic [31:0] data;
+    apb_read(addr, data);
+    if (data !== expected) begin
+      mismatch($sformatf("%s: register %h reads %h, expected %h", what, addr, data, expected));
+    end
+  endtask
+
+  task automatic apb_expect_error(input bit write, input logic [11:0] addr, input logic [31:0] wdata);
+      logic [31:0] rdata;
+    bit          err;
+    bit          aborted;
+    apb_transfer(write, addr, wdata, rdata, err, aborted);
+    if (!err) begin
+      mismatch($sformatf("APB %s of %h ended without pslverr", write ? "write" : "read", addr));
+    end
+    if (!write && rdata !== 32'h0) begin
+      mismatch($sformatf("APB read of %h with pslverr returned %h, expected 0", addr, rdata));
+    end
+  endtask
+
+  // ==========================================================================
+  // Configuration, kept equal in the model
+  // ==========================================================================
+  function automatic bit monitor_idle();
+      return bench.offer_q.size() == 0 && !have_current && trp_empty;
+  endfunction
+
+  task automatic set_policy(input int cls, input logic [1:0] fwd, input logic [2:0] prop,
+                            input logic [1:0] mem, input logic [3:0] check);
+      policy_t p;
+    if (!monitor_idle()) begin
+      mismatch("bench: policy changed while records are in flight");
+    end
+    p.fwd   = fwd;
+    p.prop  = prop;
+    p.mem   = mem;
+    p.check = check;
+    apb_write(RegPolicy + 12'(4 * cls), {21'h0, p});
+    model.policy[cls] = p;
+  endtask
+
+  task automatic set_tag_map(input logic [39:0] base, input logic [2:0] shift);
+      if (!monitor_idle()) begin
+      mismatch("bench: tag map changed while records are in flight");
+    end
+    apb_write(RegTagBaseLo, base[31:0]);
+    apb_write(RegTagBaseHi, {24'h0, base[39:32]});
+    apb_write(RegTagShift, {29'h0, shift});
+    model.tag_base  = base;
+    model.tag_shift = shift;
+  endtask
+
+  task automatic standard_policies();
+    int      classes [$];
+    policy_t entries [$];
+    classes = '{ClsNop, ClsImm, ClsUnion, ClsCopy, ClsLoad, ClsLoadChk, ClsStore,
+                ClsStoreChk, ClsTagWrite, ClsCheck, ClsCheck2, ClsColor, ClsHeld,
+                ClsHeldLoad, ClsIgnore, ClsIfRoom, ClsSweep, ClsClear, ClsAll, ClsUninit};
+    entries = '{
+      '{check: 4'b0000, mem: MemNone, prop: PropNone, fwd: FwdStall},
+      '{check: 4'b0000, mem: MemNone, prop: PropImm, fwd: FwdStall},
+      '{check: 4'b0000, mem: MemNone, prop: PropUnion, fwd: FwdStall},
+      '{check: 4'b0001, mem: MemNone, prop: PropCopy, fwd: FwdStall},
+      '{check: 4'b0000, mem: MemLoad, prop: PropLoad, fwd: FwdStall},
+      '{check: 4'b1100, mem: MemLoad, prop: PropLoad, fwd: FwdStall},
+      '{check: 4'b0000, mem: MemStore, prop: PropNone, fwd: FwdStall},
+      '{check: 4'b1010, mem: MemStore, prop: PropLoad, fwd: FwdStall},
+      '{check: 4'b0000, mem: MemTagWrite, prop: PropNone, fwd: FwdStall},
+      '{check: 4'b0001, mem: MemNone, prop: PropNone, fwd: FwdStall},
+      '{check: 4'b0010, mem: MemNone, prop: PropUnion, fwd: FwdStall},
+      '{check: 4'b1000, mem: MemNone, prop: PropNone, fwd: FwdStall},
+      '{check: 4'b0001, mem: MemNone, prop: PropUnion, fwd: FwdHold},
+      '{check: 4'b0100, mem: MemLoad, prop: PropLoad, fwd: FwdHold},
+      '{check: 4'b1111, mem: MemStore, prop: PropImm, fwd: FwdIgnore},
+      '{check: 4'b0001, mem: MemNone, prop: PropNone, fwd: FwdIfRoom},
+      '{check: 4'b0000, mem: MemLoad, prop: PropNone, fwd: FwdStall},
+      '{check: 4'b0000, mem: MemNone, prop: PropClear, fwd: FwdStall},
+      '{check: 4'b1111, mem: MemLoad, prop: PropUnion, fwd: FwdStall},
+      '{check: 4'b0100, mem: MemLoad, prop: PropLoad, fwd: FwdStall}
+    };
+    foreach (classes[i]) begin
+      set_policy(classes[i], entries[i].fwd, entries[i].prop, entries[i].mem, entries[i].check);
+    end
+  endtask
+
+  // Counters and the bench's own tallies start together
+  task automatic clear_counters();
+    for (int a = int'(RegRecords); a <= int'(RegWritebacks); a += 4) begin
+      apb_write(12'(a), 32'h0);
+    end
+    bench.n_forwarded    = 0;
+    bench.n_ifroom       = 0;
+    bench.n_ifroom_fail  = 0;
+    bench.n_predicted    = 0;
+    bench.n_reported     = 0;
+    bench.n_reported_ifr = 0;
+  endtask
+
+  // ==========================================================================
+  // Waiting
+  // ==========================================================================
+  task automatic cycles(input int n);
+      repeat (n) @(posedge clk_mon);
+  endtask
+
+  // The core process keeps drained and idle_cycles; the watchdog reports a hang
+  task automatic wait_drained();
+    repeat (2) @(posedge clk_mon);
+    wait (drained);
+  endtask
+
+  task automatic wait_idle();
+    repeat (2) @(posedge clk_mon);
+    wait (idle_cycles >= 4);
+  endtask
+
+  // ==========================================================================
+  // Bring-up and end-of-test checks
+  // ==========================================================================
+  task automatic power_on_reset();
+      rst_mon_n = 1'b0;
+    rst_fab_n = 1'b0;
+    rst_apb_n = 1'b0;
+    #40.3;
+    rst_fab_n = 1'b1;
+    #3.1;
+    rst_apb_n = 1'b1;
+    #2.2;
+    rst_mon_n = 1'b1;
+    cycles(8);
+    armed      = 1'b1;
+    ring_armed = 1'b1;
+  endtask
+
+  task automatic init_registers();
+      for (int r = 0; r < NumRegs; r += 2) begin
+      bench.push(bench.r_imm(r, 8'($urandom())), bench.r_imm(r + 1, 8'($urandom())));
+    end
+    wait_idle();
+  endtask
+
+  task automatic bring_up();
+      power_on_reset();
+    apb_expect(RegId, IdValue, "identification");
+    standard_policies();
+    clear_counters();
+    init_registers();
+  endtask
+
+  // Register tags (taint and user bits) go to memory, colors to traps
+  task automatic dump_registers();
+      for (int r = 0; r < NumRegs; r += 2) begin
+      bench.push(bench.r_store(r, bench.tag_byte(DumpTag, 0, r / 32, (r / 8) % 4, r % 8)),
+           bench.r_store(r + 1, bench.tag_byte(DumpTag, 0, (r + 1) / 32, ((r + 1) / 8) % 4, (r + 1) % 8)));
+    end
+    for (int r = 0; r < NumRegs; r++) begin
+      bench.push1(bench.rec(ClsColor, 0, r, 0, '0, OpNone, 8'h00, 1'b0, 1'b1, 1'b0), 2);
+    end
+    wait_idle();
+  endtask
+
+  // Two new lines in every set that holds state push every dirty line out
+  task automatic sweep_cache();
+      bit touched [256];
+    int delay_min;
+    int delay_max;
+    foreach (touched[i]) touched[i] = 1'b0;
+    foreach (model.mem[a]) begin
+      touched[{a[12:7], a[6:5]}] = 1'b1;
+    end
+    delay_min    = l2.delay_min;
+    delay_max    = l2.delay_max;
+    l2.delay_min = 2;
+    l2.delay_max = 6;
+    for (int i = 0; i < 256; i++) begin
+      if (touched[i]) begin
+        bench.push(bench.r_sweep(bench.tag_byte(SweepTag0, i / 4, i % 4)),
+                   bench.r_sweep(bench.tag_byte(SweepTag1, i / 4, i % 4)));
+      end
+    end
+    wait_idle();
+    l2.delay_min = delay_min;
+    l2.delay_max = delay_max;
+  endtask
+
+  // Reported traps plus lost failures account for every predicted failure
+  task automatic check_accounting();
+      logic [31:0] lost;
+    logic [31:0] dropped;
+    logic [31:0] records;
+    int          ifroom_forwarded;
+    int          low;
+    int          high;
+    int          traps;
+    apb_read(RegTrapsLost, lost);
+    apb_read(RegDropped, dropped);
+    apb_read(RegRecords, records);
+    ifroom_forwarded = bench.n_ifroom - int'(dropped);
+    if (ifroom_forwarded < 0) begin
+      mismatch($sformatf("DROPPED %0d exceeds the %0d policy-1 records", dropped, bench.n_ifroom));
+    end
+    if (int'(records) != bench.n_forwarded + ifroom_forwarded) begin
+      mismatch($sformatf("RECORDS %0d, expected %0d forwarded records", records,
+                         bench.n_forwarded + ifroom_forwarded));
+    end
+    // Policy-1 failures are known only as a range when some policy-1 records pass
+    low    = bench.n_predicted + ((bench.n_ifroom_fail > int'(dropped)) ? bench.n_ifroom_fail - int'(dropped) : 0);
+    high   = bench.n_predicted + ((bench.n_ifroom_fail < ifroom_forwarded) ? bench.n_ifroom_fail : ifroom_forwarded);
+    traps  = bench.n_reported + bench.n_reported_ifr;
+    if (traps + int'(lost) < low || traps + int'(lost) > high) begin
+      mismatch($sformatf("traps %0d + TRAPS_LOST %0d, expected %0d to %0d predicted failures",
+                         traps, lost, low, high));
+    end
+    if (bench.n_acked != bench.n_held) begin
+      mismatch($sformatf("%0d held records, %0d acknowledged", bench.n_held, bench.n_acked));
+    end
+    $display("accounting: %0d forwarded, %0d policy-1 (%0d dropped), %0d predicted failures, %0d traps, %0d lost, %0d held",
+             bench.n_forwarded, bench.n_ifroom, dropped, bench.n_predicted + bench.n_ifroom_fail, traps, lost,
+             bench.n_held);
+  endtask
+
+  task automatic end_of_test();
+      wait_idle();
+    pack_mode = 0;
+    cycles(4);
+    set_tag_map(40'h0, 3'd2);
+    dump_registers();
+    sweep_cache();
+    bench.compare_memory();
+    check_accounting();
+    apb_expect(RegStatus, 32'h1, "idle status");
+  endtask
+
+  // ==========================================================================
+  // Shared pieces
+  // ==========================================================================
+
+  task automatic read_counter(input logic [11:0] addr, output int value);
+      logic [31:0] data;
+    apb_read(addr, data);
+    value = int'(data);
+  endtask
+
+  // Accept to trap for one failing record at an idle monitor
+  task automatic probe_latency(input record_t r, input logic [1:0] slot, output int latency);
+      wait_idle();
+    pack_mode    = 0;
+    bench.last_latency = -1;
+    if (slot == 2'b10) begin
+      bench.push(bench.r_nop(), r, 2'b10);
+    end else begin
+      bench.push1(r);
+    end
+    wait_idle();
+    cycles(4);
+    latency = bench.last_latency;
+    if (latency < 0) begin
+      mismatch("latency probe: no trap seen");
+    end
+  endtask
+
+  task automatic hit_latency_figure();
+      logic [39:0] line;
+    int          latency;
+    int          worst;
+    worst = 0;
+    for (int bank = 0; bank < 4; bank++) begin
+      line = bench.tag_byte(bench.new_tag(), 33, bank);
+      bench.preload_line(line[39:5], InitClear);
+      bench.push1(bench.r_load(59, line));
+      wait_idle();
+      for (int slot = 1; slot <= 2; slot++) begin
+        probe_latency(bench.rec(ClsUninit, 58, 0, 0, line + 40'($urandom_range(31)), OpNone, 8'h00, 1'b1,
+                                1'b0, 1'b0),
+                      2'(slot), latency);
+        if (latency > worst) begin
+          worst = latency;
+        end
+      end
+    end
+    probe_latency(bench.r_check(60), 2'b01, latency);
+    $display("accept to trap without memory op: %0d cycles", latency);
+    $display("FIGURE hit_trap_latency %0d", worst);
+    if (worst > 9) begin
+      mismatch($sformatf("hit trap latency %0d cycles exceeds 9", worst));
+    end
+  endtask
+
+  task automatic taint_registers();
+      bench.push(bench.r_imm(60, 8'h03), bench.r_imm(61, 8'h02));
+    bench.push(bench.r_imm(62, 8'h52), bench.r_imm(63, 8'h53));
+  endtask
+
+  // ==========================================================================
+  // policies: forward policies, FIFO full and empty, drops, held records
+  // ==========================================================================
+  task automatic test_policies();
+      logic [31:0] status;
+    logic [31:0] dropped;
+    record_t     slots [2];
+    int          stalls;
+    logic [39:0] line;
+
+    taint_registers();
+
+    // Every policy at an empty FIFO
+    for (int i = 0; i < 60; i++) begin
+      for (int k = 0; k < 2; k++) begin
+        case ($urandom_range(5))
+          0:       slots[k] = bench.rec(ClsIgnore, $urandom_range(59), 60, 60, bench.tag_byte(5, 1, 1),
+                                        OpTaint, 8'hFF);
+          1:       slots[k] = bench.rec(ClsIfRoom, 0, 60, 0, '0, OpNone, 8'h00, 1'b0, 1'b1, 1'b0);
+          2:       slots[k] = bench.r_union($urandom_range(59), $urandom_range(63), $urandom_range(63));
+          3:       slots[k] = bench.rec(ClsHeld, $urandom_range(59), $urandom_range(63), $urandom_range(63));
+          4:       slots[k] = bench.r_check($urandom_range(63));
+          default: slots[k] = bench.r_imm($urandom_range(59), bench.tag_value($urandom_range(1)));
+        endcase
+      end
+      bench.push(slots[0], slots[1], 2'($urandom_range(3, 1)), $urandom_range(2));
+    end
+    wait_idle();
+    apb_expect(RegDropped, 32'h0, "no drops at an empty FIFO");
+    apb_expect(RegStatus, 32'h1, "FIFO empty");
+
+    // FIFO full: a parked miss keeps every entry behind it
+    l2.hold = 1'b1;
+    line    = bench.tag_byte(bench.new_tag(), 2, 0);
+    bench.push1(bench.r_load(10, line));
+    for (int i = 0; i < 90; i++) begin
+      bench.push(bench.rec(ClsIfRoom, 0, 60, 0, '0, OpNone, 8'h00, 1'b0, 1'b1, 1'b0),
+           bench.rec(ClsIfRoom, 0, 60, 0, '0, OpNone, 8'h00, 1'b0, 1'b1, 1'b0));
+    end
+    for (int i = 0; i < 8; i++) begin
+      bench.push(bench.r_union(20 + i, 60, 61), bench.r_check(61));
+    end
+    while (bench.offer_q.size() > 6) begin
+      @(posedge clk_mon);
+    end
+    stalls = stall_edges;
+    cycles(40);
+    if (stall_edges - stalls < 30) begin
+      mismatch("policy-2 pair was not held back at a full FIFO");
+    end
+    apb_read(RegStatus, status);
+    if ((status & ~32'h2) !== ((32'd1 << 10) | (32'd64 << 3) | 32'h4)) begin
+      mismatch($sformatf("STATUS %h at a full FIFO, expected one busy entry, 64 entries, full", status));
+    end
+    apb_read(RegDropped, dropped);
+    if (dropped == 0) begin
+      mismatch("no policy-1 record dropped at a full FIFO");
+    end
+    l2.hold = 1'b0;
+    wait_idle();
+    apb_expect(RegStatus, 32'h1, "FIFO empty after the drain");
+
+    // Held records, alone, in pairs and behind a parked failing miss
+    for (int i = 0; i < 30; i++) begin
+      slots[0] = bench.rec(ClsHeld, $urandom_range(40, 59), $urandom_range(60, 63), $urandom_range(60, 63));
+      slots[1] = ($urandom_range(1) == 1) ? bench.rec(ClsHeld, $urandom_range(40, 59),
+                                                      $urandom_range(60, 63), 61)
+                                          : bench.r_check($urandom_range(60, 63));
+      bench.push(slots[0], slots[1], 2'($urandom_range(3, 1)), $urandom_range(3));
+    end
+    for (int i = 0; i < 6; i++) begin
+      l2.delay_min = 30;
+      l2.delay_max = 30;
+      line         = bench.tag_byte(bench.new_tag(), 3 + i, i % 4);
+      bench.push1(bench.r_load(11, line, ClsUninit));
+      bench.push(bench.r_nop(), bench.rec(ClsHeld, 12, 60, 61), 2'($urandom_range(3, 1)));
+      bench.push(bench.rec(ClsHeldLoad, 13, 0, 0, line + 1), bench.r_check(11));
+      wait_idle();
+    end
+    l2.delay_min = 20;
+    l2.delay_max = 20;
+
+  endtask
+
+  // ==========================================================================
+  // deps: dependences in and across pairs, store forwarding (R1)
+  // ==========================================================================
+  task automatic test_deps();
+      logic [39:0] a;
+    logic [39:0] b;
+    logic [39:0] c;
+    logic [39:0] first;
+    logic [39:0] second;
+    record_t     stream [$];
+    record_t     slots [2];
+
+    taint_registers();
+    a = bench.tag_byte(bench.new_tag(), 3, 0);
+    b = bench.tag_byte(bench.new_tag(), 3, 1);
+    c = bench.tag_byte(bench.new_tag(), 9, 2);
+    bench.preload_line(a[39:5], InitRandom);
+    bench.preload_line(b[39:5], InitSet);
+    bench.preload_line(c[39:5], InitSet);
+    bench.push(bench.r_load(50, a), bench.r_load(51, b));
+    bench.push1(bench.r_load(52, c));
+    wait_idle();
+
+    // Dependent chains over six registers
+    for (int i = 0; i < 120; i++) begin
+      for (int k = 0; k < 2; k++) begin
+        case ($urandom_range(6))
+          0:       slots[k] = bench.r_imm($urandom_range(1, 6), 8'($urandom()));
+          1:       slots[k] = bench.rec(ClsCopy, $urandom_range(1, 6), $urandom_range(1, 6), 0, '0,
+                                  4'($urandom_range(3)), 8'($urandom()));
+          2:       slots[k] = bench.rec(ClsCheck2, $urandom_range(1, 6), $urandom_range(1, 6),
+                                        $urandom_range(1, 6),
+                                  '0, 4'($urandom_range(3)), 8'($urandom()));
+          3:       slots[k] = bench.r_check($urandom_range(1, 6));
+          4:       slots[k] = bench.rec(ClsClear, $urandom_range(1, 6), 0, 0, '0, 4'($urandom_range(3)),
+                                        8'($urandom()));
+          default: slots[k] = bench.r_union($urandom_range(1, 6), $urandom_range(1, 6), $urandom_range(1, 6),
+                                      4'($urandom_range(3)), 8'($urandom()));
+        endcase
+      end
+      bench.push(slots[0], slots[1], 2'b11, ($urandom_range(3) == 0) ? $urandom_range(3) : 0);
+    end
+    wait_idle();
+
+    // Store, then a load or store on the same tag word at slot 1 and pair distances 0 to 4
+    for (int d = 0; d <= 4; d++) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        for (int kind = 0; kind < 6; kind++) begin
+          if (d == 0 && slot == 0) begin
+            continue;
+          end
+          first  = a + 40'($urandom_range(31));
+          second = {first[39:3], (kind % 2 == 0) ? first[2:0] : 3'($urandom())};
+          bench.push(bench.r_imm(20, bench.tag_value($urandom_range(1))),
+                     bench.r_imm(21, bench.tag_value($urandom_range(1))), 2'b11, 3);
+          stream.delete();
+          stream.push_back((kind < 4) ? bench.r_store(20, first) : bench.r_tagw(first, 8'($urandom())));
+          for (int f = 0; f < 2 * d + slot - 1; f++) begin
+            stream.push_back(($urandom_range(1) == 0) ? bench.r_union(30 + f % 4, 1, 2)
+                                                      : bench.r_load(34, c + 40'($urandom_range(31))));
+          end
+          case (kind % 4)
+            0, 1:    stream.push_back(bench.r_load(22, second, ClsLoadChk, 62));
+            default: stream.push_back(bench.r_store(21, second, ClsStoreChk, 62));
+          endcase
+          stream.push_back(bench.r_check(22));
+          stream.push_back(bench.r_load(23, second, ClsLoadChk, 63));
+          stream.push_back(bench.r_check(23));
+          bench.push_stream(stream);
+        end
+      end
+    end
+    wait_idle();
+
+    // A store that drains between a load's bank read and its execute
+    for (int g = 0; g < 12; g++) begin
+      for (int pressure = 0; pressure < 3; pressure++) begin
+        first = a + 40'($urandom_range(31));
+        bench.push(bench.r_imm(20, bench.tag_value(g % 2)), bench.r_imm(21, bench.tag_value(pressure % 2)),
+                   2'b11, 2);
+        for (int s = 0; s < pressure; s++) begin
+          bench.push1(bench.r_store(21, bench.tag_byte(int'(a[39:13]), 3 + s, 0, s, 0) ^ 40'(128 * (s + 1))));
+        end
+        bench.push1(bench.r_store(20, first));
+        bench.push1(bench.r_load(22, first, ClsLoadChk, 62), g);
+        bench.push1(bench.r_check(22));
+      end
+    end
+    wait_idle();
+
+  endtask
+
+  // ==========================================================================
+  // misses: secondary misses, queue limits, dirty victims, parked readers (R2, R3, R4)
+  // ==========================================================================
+  task automatic test_misses();
+      logic [39:0] line;
+    logic [39:0] victim;
+    logic [39:0] other;
+    logic [39:0] target;
+    record_t     stream [$];
+    int          misses0;
+    int          misses1;
+    int          squashes0;
+    int          squashes1;
+    int          writebacks;
+    int          tag;
+
+    taint_registers();
+
+    // Five records to one missing line: four park, the fifth finds the list full
+    read_counter(RegMisses, misses0);
+    read_counter(RegSquashes, squashes0);
+    line = bench.tag_byte(bench.new_tag(), 10, 0);
+    bench.preload_line(line[39:5], InitSet);
+    bench.push(bench.r_load(1, line), bench.r_load(2, line + 8));
+    bench.push(bench.r_load(3, line + 16), bench.r_load(4, line + 24));
+    bench.push(bench.r_load(5, line + 1), bench.r_check(1));
+    wait_idle();
+    read_counter(RegMisses, misses1);
+    read_counter(RegSquashes, squashes1);
+    if (misses1 - misses0 != 1) begin
+      mismatch($sformatf("one missing line allocated %0d entries", misses1 - misses0));
+    end
+    if (squashes1 - squashes0 < 1) begin
+      mismatch("fifth record to a line with a full list was not squashed");
+    end
+
+    // Ten distinct lines in flight: the queue fills
+    misses0   = misses1;
+    squashes0 = squashes1;
+    for (int i = 0; i < 10; i++) begin
+      line = bench.tag_byte(bench.new_tag(), 12 + i, i % 4);
+      bench.preload_line(line[39:5], InitRandom);
+      bench.push1(bench.r_load(8 + i, line, ClsLoadChk, 62));
+    end
+    wait_idle();
+    read_counter(RegMisses, misses1);
+    read_counter(RegSquashes, squashes1);
+    if (misses1 - misses0 != 10) begin
+      mismatch($sformatf("ten missing lines allocated %0d entries", misses1 - misses0));
+    end
+    if (squashes1 - squashes0 < 1) begin
+      mismatch("no squash with ten misses in flight and eight entries");
+    end
+
+    // Cold-line walks with one and two loads per pair
+    misses0 = misses1;
+    tag     = bench.new_tag();
+    for (int i = 0; i < 12; i++) begin
+      bench.push(bench.r_load(20 + i % 8, bench.tag_byte(tag, 24 + i, 0)),
+                 bench.r_load(28 + i % 8, bench.tag_byte(tag, 24 + i, 1)));
+    end
+    for (int i = 0; i < 24; i++) begin
+      bench.push1(bench.r_load(20 + i % 8, bench.tag_byte(tag, 40 + i / 4, i % 4)));
+    end
+    for (int i = 0; i < 8; i++) begin
+      bench.push(bench.r_load(20, bench.tag_byte(tag, 48 + i, 2)), bench.r_check(20));
+    end
+    wait_idle();
+    read_counter(RegMisses, misses1);
+    if (misses1 - misses0 != 56) begin
+      mismatch($sformatf("cold-line walk of 56 lines allocated %0d entries", misses1 - misses0));
+    end
+
+    // Three misses to one set, in one pair and in consecutive pairs
+    misses0   = misses1;
+    squashes0 = squashes1;
+    bench.push1(bench.r_load(30, bench.tag_byte(bench.new_tag(), 50, 2)));
+    bench.push1(bench.r_load(31, bench.tag_byte(bench.new_tag(), 50, 2)));
+    bench.push1(bench.r_load(32, bench.tag_byte(bench.new_tag(), 50, 2)));
+    wait_idle();
+    bench.push(bench.r_load(30, bench.tag_byte(bench.new_tag(), 51, 3)),
+               bench.r_load(31, bench.tag_byte(bench.new_tag(), 51, 3)));
+    bench.push(bench.r_load(32, bench.tag_byte(bench.new_tag(), 51, 3)), bench.r_check(31));
+    wait_idle();
+    read_counter(RegMisses, misses1);
+    read_counter(RegSquashes, squashes1);
+    if (misses1 - misses0 != 6) begin
+      mismatch($sformatf("three misses to one set, twice, allocated %0d entries", misses1 - misses0));
+    end
+    if (squashes1 - squashes0 < 2) begin
+      mismatch("third miss to a set with both ways reserved was not squashed");
+    end
+
+    // Dirty victim: one write-back, then the line reloads with its stored tags
+    victim = bench.tag_byte(bench.new_tag(), 60, 3);
+    other  = bench.tag_byte(bench.new_tag(), 60, 3);
+    bench.preload_line(victim[39:5], InitRandom);
+    bench.push1(bench.r_store(60, victim + 5));
+    bench.push1(bench.r_load(33, other));
+    wait_idle();
+    apb_write(RegMisses, 32'h0);
+    apb_write(RegWritebacks, 32'h0);
+    bench.push1(bench.r_load(34, bench.tag_byte(bench.new_tag(), 60, 3)));
+    bench.push1(bench.r_load(35, bench.tag_byte(bench.new_tag(), 60, 3)));
+    wait_idle();
+    apb_expect(RegMisses, 32'd2, "two misses evicting both ways");
+    apb_expect(RegWritebacks, 32'd1, "one dirty victim written back");
+    bench.push1(bench.r_load(36, victim + 5, ClsLoadChk, 62));
+    bench.push1(bench.r_check(36));
+    wait_idle();
+
+    // Missing load, then a reader, a writer or a store of its rd 0 to 7 records later
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int distance = 0; distance <= 7; distance++) begin
+        line   = bench.tag_byte(bench.new_tag(), 20 + distance, kind);
+        target = bench.tag_byte(bench.new_tag(), 30 + distance, (kind + 1) % 4);
+        bench.preload_line(line[39:5], InitRandom);
+        stream.delete();
+        stream.push_back(bench.r_load(40, line + 40'($urandom_range(31)), ClsLoadChk, 62));
+        for (int f = 0; f < distance; f++) begin
+          stream.push_back(bench.r_union(41 + f % 3, 60 + f % 4, 61));
+        end
+        case (kind)
+          0:       stream.push_back(bench.r_union(44, 40, 61));
+          1:       stream.push_back(bench.r_imm(40, bench.tag_value($urandom_range(1))));
+          default: stream.push_back(bench.r_store(40, target));
+        endcase
+        stream.push_back(bench.r_check(40));
+        stream.push_back(bench.r_check(44));
+        stream.push_back(bench.r_load(45, target, ClsLoadChk, 63));
+        bench.push_stream(stream, 2);
+      end
+      wait_idle();
+    end
+
+    // Dirty victim with stores to it 1 and 8 pairs after the miss, then eviction and reload (R4)
+    for (int after = 1; after <= 8; after += 7) begin
+      victim = bench.tag_byte(bench.new_tag(), 61, after % 4);
+      other  = bench.tag_byte(bench.new_tag(), 61, after % 4);
+      bench.preload_line(victim[39:5], InitSet);
+      bench.preload_line(other[39:5], InitSet);
+      bench.push1(bench.r_store(61, victim));
+      bench.push1(bench.r_load(46, other));
+      wait_idle();
+      bench.push1(bench.r_load(46, other + 1));
+      bench.push1(bench.r_load(47, bench.tag_byte(bench.new_tag(), 61, after % 4)));
+      for (int p = 1; p < after; p++) begin
+        bench.push(bench.r_union(48, 60, 61), bench.r_nop());
+      end
+      bench.push(bench.r_store(60, victim + 2), bench.r_store(62, victim + 9));
+      bench.push(bench.r_load(49, bench.tag_byte(bench.new_tag(), 61, after % 4)),
+                 bench.r_load(50, bench.tag_byte(bench.new_tag(), 61, after % 4)));
+      bench.push(bench.r_load(51, victim + 2, ClsLoadChk, 63), bench.r_check(51));
+      bench.push1(bench.r_load(52, victim + 9, ClsLoadChk, 62));
+      wait_idle();
+    end
+
+    // Load and store to an evicted line 1 to 3 pairs later
+    for (int distance = 1; distance <= 3; distance++) begin
+      for (int store = 0; store < 2; store++) begin
+        victim = bench.tag_byte(bench.new_tag(), 62, distance);
+        other  = bench.tag_byte(bench.new_tag(), 62, distance);
+        bench.preload_line(victim[39:5], InitSet);
+        bench.push1(bench.r_store(60, victim + 3));
+        bench.push1(bench.r_load(53, other));
+        wait_idle();
+        bench.push1(bench.r_load(53, other + 4));
+        bench.push1(bench.r_load(54, bench.tag_byte(bench.new_tag(), 62, distance)));
+        for (int p = 1; p < distance; p++) begin
+          bench.push(bench.r_nop(), bench.r_union(55, 60, 62));
+        end
+        if (store == 1) begin
+          bench.push1(bench.r_store(61, victim + 3));
+        end else begin
+          bench.push(bench.r_load(56, victim + 3, ClsLoadChk, 62), bench.r_check(56));
+        end
+        bench.push1(bench.r_load(57, victim + 3, ClsLoadChk, 63));
+        wait_idle();
+      end
+    end
+
+  endtask
+
+  // ==========================================================================
+  // traps: causes, acknowledge timing, lost failures, latency
+  // ==========================================================================
+  task automatic test_traps();
+      logic [39:0] line;
+    logic [3:0]  masks [5];
+    int          lost0;
+    int          lost1;
+    logic [31:0] status;
+    logic [31:0] older;
+
+    taint_registers();
+    wait_idle();
+    masks = '{4'b1111, 4'b1110, 4'b1100, 4'b1000, 4'b1011};
+    for (int m = 0; m < 4; m++) begin
+      set_policy(24 + m, FwdStall, PropLoad, MemLoad, masks[m]);
+    end
+    set_policy(28, FwdStall, PropNone, MemNone, masks[4]);
+    set_policy(29, FwdHold, PropNone, MemLoad, 4'b1111);
+
+    line = bench.tag_byte(bench.new_tag(), 17, 1);
+    bench.preload_line(line[39:5], InitRandom);
+    bench.push1(bench.r_load(40, line));
+    wait_idle();
+
+    // Every cause, one failure at a time
+    for (int rs1 = 60; rs1 <= 63; rs1++) begin
+      for (int rs2 = 60; rs2 <= 63; rs2++) begin
+        for (int c = 24; c <= 29; c++) begin
+          bench.push1(bench.rec(c, 41, rs1, rs2, line + 40'($urandom_range(31))), 3);
+        end
+      end
+    end
+    wait_idle();
+
+    hit_latency_figure();
+
+    // Acknowledge after 0 to 5 cycles, then at random
+    for (int d = 0; d <= 6; d++) begin
+      pack_mode  = (d == 6) ? 3 : 1;
+      pack_delay = d;
+      for (int i = 0; i < 16; i++) begin
+        bench.push(bench.rec(24 + $urandom_range(3), 42, 60 + $urandom_range(3), 60 + $urandom_range(3),
+                 line + 40'($urandom_range(31))),
+             bench.r_check(60 + $urandom_range(3)), 2'($urandom_range(3, 1)), $urandom_range(4));
+      end
+      wait_idle();
+    end
+
+    // Failures while a trap is pending are counted, not reported
+    pack_mode = 2;
+    read_counter(RegTrapsLost, lost0);
+    bench.push1(bench.r_check(60));
+    wait_idle();
+    for (int i = 0; i < 10; i++) begin
+      bench.push1(bench.r_check(60), $urandom_range(3));
+    end
+    bench.push(bench.r_check(61), bench.r_check(62));
+    wait_idle();
+    read_counter(RegTrapsLost, lost1);
+    if (lost1 - lost0 != 10) begin
+      mismatch($sformatf("TRAPS_LOST grew by %0d for 10 failures behind a pending trap", lost1 - lost0));
+    end
+    apb_read(RegStatus, status);
+    if (status[1:0] !== 2'b11) begin
+      mismatch($sformatf("STATUS %h with a pending trap at an idle monitor", status));
+    end
+    if (!trp_trap) begin
+      mismatch("trap fell without trp_pack");
+    end
+    pack_mode = 0;
+    cycles(3);
+
+    // Two failures in one pair: the older one is reported
+    for (int i = 0; i < 8; i++) begin
+      older = 32'h0001_0000 + 32'((bench.pc_count + 1) << 2);
+      bench.push(bench.r_check(60), bench.rec(28, 0, 60, 60), 2'b11, 3);
+      wait_idle();
+      if (bench.last_trap_pc != older) begin
+        mismatch($sformatf("pair with two failures reported pc %h, expected the older %h",
+                           bench.last_trap_pc, older));
+      end
+    end
+
+    // Held failing records show their trap by their acknowledge
+    for (int i = 0; i < 12; i++) begin
+      bench.push(bench.rec(ClsHeld, 43, 60 + $urandom_range(3), 61),
+                 bench.rec(29, 0, 60 + $urandom_range(3), 61, line + 2),
+           2'($urandom_range(3, 1)), $urandom_range(2));
+    end
+    wait_idle();
+
+  endtask
+
+  // ==========================================================================
+  // apb: registers, errors, counters, policy table
+  // ==========================================================================
+  task automatic test_apb();
+      logic [31:0] value;
+    logic [31:0] values [64];
+    logic [39:0] line;
+    logic [39:0] victim;
+    int          records;
+
+    // Reset values
+    apb_expect(RegId, IdValue, "ID");
+    apb_expect(RegConfig, 32'(MissEntries), "CONFIG");
+    apb_expect(RegTagBaseLo, 32'h0, "TAG_BASE_LO reset");
+    apb_expect(RegTagBaseHi, 32'h0, "TAG_BASE_HI reset");
+    apb_expect(RegTagShift, 32'h2, "TAG_SHIFT reset");
+    apb_expect(RegStatus, 32'h1, "STATUS reset");
+    for (int a = int'(RegRecords); a <= int'(RegWritebacks); a += 4) begin
+      apb_expect(12'(a), 32'h0, "counter reset");
+    end
+    for (int c = 0; c < 64; c++) begin
+      apb_expect(RegPolicy + 12'(4 * c), 32'h0, "POLICY reset");
+    end
+
+    // Read-write fields and their widths
+    apb_write(RegTagBaseLo, 32'hFFFF_FFFF);
+    apb_write(RegTagBaseHi, 32'hFFFF_FFFF);
+    apb_write(RegTagShift, 32'hFFFF_FFFF);
+    apb_expect(RegTagBaseLo, 32'hFFFF_FFFF, "TAG_BASE_LO ones");
+    apb_expect(RegTagBaseHi, 32'h0000_00FF, "TAG_BASE_HI ones");
+    apb_expect(RegTagShift, 32'h0000_0007, "TAG_SHIFT ones");
+    value = $urandom();
+    apb_write(RegTagBaseLo + 12'h3, value);
+    apb_expect(RegTagBaseLo, value, "byte offset ignored");
+    apb_write(RegTagBaseHi, 32'h0000_005A);
+    apb_expect(RegTagBaseHi + 12'h2, 32'h0000_005A, "byte offset ignored on read");
+    apb_write(RegTagShift, 32'h0000_0005);
+    apb_expect(RegTagShift, 32'h5, "TAG_SHIFT");
+
+    // Policy table
+    for (int c = 0; c < 64; c++) begin
+      values[c] = $urandom();
+      apb_write(RegPolicy + 12'(4 * c) + 12'($urandom_range(3)), values[c]);
+    end
+    for (int c = 0; c < 64; c++) begin
+      apb_expect(RegPolicy + 12'(4 * c), values[c] & 32'h7FF, "POLICY readback");
+    end
+    for (int c = 0; c < 64; c++) begin
+      apb_write(RegPolicy + 12'(4 * c), 32'h0);
+    end
+
+    // Errors change nothing
+    apb_expect_error(1'b1, RegId, 32'h1234_5678);
+    apb_expect_error(1'b1, RegConfig, 32'hFFFF_FFFF);
+    apb_expect_error(1'b1, RegStatus, 32'hFFFF_FFFF);
+    for (int i = 0; i < 10; i++) begin
+      logic [11:0] unmapped [10];
+      unmapped = '{12'h018, 12'h01C, 12'h038, 12'h03C, 12'h080, 12'h0FC, 12'h200, 12'h400, 12'h800, 12'hFFC};
+      apb_expect_error(1'b0, unmapped[i], 32'h0);
+      apb_expect_error(1'b1, unmapped[i], $urandom());
+    end
+    apb_expect(RegId, IdValue, "ID after a refused write");
+    apb_expect(RegConfig, 32'(MissEntries), "CONFIG after a refused write");
+    apb_expect(RegTagShift, 32'h5, "TAG_SHIFT after refused writes");
+
+    // Monitor traffic under a moved tag map
+    set_tag_map({8'h5A, value[31:13], 13'h0}, 3'd3);
+    standard_policies();
+    clear_counters();
+    init_registers();
+    taint_registers();
+    line = model.tag_base + 40'(64 * 128);
+    for (int i = 0; i < 20; i++) begin
+      bench.push(bench.r_store(60 + i % 4, line + 40'($urandom_range(127))),
+                 bench.r_load(30, line + 40'($urandom_range(127)), ClsLoadChk, 62));
+    end
+    wait_idle();
+    set_tag_map(40'h0, 3'd2);
+
+    // Counters count and clear on any write
+    apb_expect(RegRecords, 32'(bench.n_forwarded), "RECORDS");
+    apb_write(RegRecords, 32'hFFFF_FFFF);
+    apb_expect(RegRecords, 32'h0, "RECORDS after clear");
+    bench.n_forwarded = 0;
+    for (int i = 0; i < 7; i++) begin
+      bench.push(bench.r_nop(), bench.r_imm(30, 8'h02));
+    end
+    bench.push1(bench.r_nop());
+    wait_idle();
+    apb_expect(RegRecords, 32'd15, "RECORDS after 15 records");
+
+    apb_write(RegMisses, 32'h1);
+    apb_write(RegWritebacks, 32'h0);
+    victim = bench.tag_byte(bench.new_tag(), 5, 2);
+    bench.push1(bench.r_store(60, victim));
+    bench.push1(bench.r_load(31, bench.tag_byte(bench.new_tag(), 5, 2)));
+    wait_idle();
+    bench.push1(bench.r_load(31, bench.tag_byte(bench.new_tag(), 5, 2)));
+    bench.push1(bench.r_load(32, bench.tag_byte(bench.new_tag(), 5, 2)));
+    wait_idle();
+    apb_expect(RegMisses, 32'd4, "MISSES");
+    apb_expect(RegWritebacks, 32'd1, "WRITEBACKS");
+    apb_write(RegMisses, 32'h0);
+    apb_write(RegWritebacks, 32'h5);
+    apb_expect(RegMisses, 32'h0, "MISSES after clear");
+    apb_expect(RegWritebacks, 32'h0, "WRITEBACKS after clear");
+    apb_write(RegSquashes, 32'h0);
+    apb_expect(RegSquashes, 32'h0, "SQUASHES after clear");
+
+    pack_mode = 2;
+    apb_write(RegTrapsLost, 32'h0);
+    bench.push1(bench.r_check(60), 2);
+    bench.push1(bench.r_check(60), 2);
+    bench.push1(bench.r_check(60), 2);
+    wait_idle();
+    apb_expect(RegTrapsLost, 32'd2, "TRAPS_LOST");
+    apb_expect(RegStatus, 32'h3, "STATUS with a pending trap");
+    pack_mode = 0;
+    cycles(3);
+    apb_write(RegTrapsLost, 32'h0);
+    apb_expect(RegTrapsLost, 32'h0, "TRAPS_LOST after clear");
+    bench.n_predicted = 0;
+    bench.n_reported  = 0;
+
+    // Busy entries and occupancy while three misses wait
+    l2.hold = 1'b1;
+    for (int i = 0; i < 3; i++) begin
+      line = bench.tag_byte(bench.new_tag(), 40 + i, i);
+      bench.push1(bench.r_load(33 + i, line));
+    end
+    cycles(60);
+    apb_expect(RegStatus, (32'd3 << 10) | (32'd3 << 3), "STATUS with three misses waiting");
+    l2.hold = 1'b0;
+    wait_idle();
+    apb_expect(RegStatus, 32'h1, "STATUS idle");
+
+  endtask
+
+  // ==========================================================================
+  // Reset steps
+  // ==========================================================================
+  // One APB access with a reset pulse at a given time after its first edge
+  task automatic apb_with_reset(input int domain, input bit write, input logic [11:0] addr,
+                                input logic [31:0] wdata, input real offset_ns, input real width_ns,
+                                output bit err, output bit aborted, output real done_ns,
+                                output real reset_ns);
+      logic [31:0] rdata;
+    fork
+      begin
+        apb_transfer(write, addr, wdata, rdata, err, aborted);
+        done_ns = $realtime;
+      end
+      begin
+        @(posedge clk_apb);
+        #(offset_ns);
+        reset_ns = $realtime;
+        case (domain)
+          0:       rst_mon_n = 1'b0;
+          default: rst_apb_n = 1'b0;
+        endcase
+        #(width_ns);
+        case (domain)
+          0:       rst_mon_n = 1'b1;
+          default: rst_apb_n = 1'b1;
+        endcase
+      end
+    join
+  endtask
+
+  // Background records that the model checks while a reset hits elsewhere
+  task automatic background_traffic(input int pairs, input logic [39:0] lines [$]);
+      for (int i = 0; i < pairs; i++) begin
+      bench.push(bench.random_record(lines, 16), bench.random_record(lines, 16), 2'($urandom_range(3, 1)),
+           ($urandom_range(3) == 0) ? $urandom_range(6) : 0);
+    end
+  endtask
+
+  // After a monitor reset: configuration and registers again
+  task automatic restore_after_monitor_reset();
+      wait_idle();
+    standard_policies();
+    clear_counters();
+    init_registers();
+    taint_registers();
+  endtask
+
+  // ==========================================================================
+  // reset_mon: monitor reset alone, in mid-traffic
+  // ==========================================================================
+  task automatic test_reset_mon();
+      logic [39:0] lines [$];
+    logic [39:0] line;
+    bit          err;
+    bit          aborted;
+    real         done_ns;
+    real         reset_ns;
+    int          errors_seen;
+    logic [31:0] value;
+    int          n;
+
+    taint_registers();
+    bench.working_lines(12, lines);
+
+    // Held record, parked miss and pending trap at the reset
+    l2.hold   = 1'b1;
+    pack_mode = 2;
+    bench.push1(bench.r_check(60));
+    line = bench.tag_byte(bench.new_tag(), 44, 1);
+    bench.push(bench.r_store(60, lines[0]), bench.r_load(10, line));
+    bench.push(bench.r_nop(), bench.rec(ClsHeld, 12, 60, 61));
+    background_traffic(20, lines);
+    n = 0;
+    while (!(bench.held_out > 0 && trp_trap) && n < 400) begin
+      @(posedge clk_mon);
+      n++;
+    end
+    if (n >= 400) begin
+      mismatch("reset_mon: no held record and pending trap before the reset");
+    end
+    cycles(5);
+    #0.3;
+    rst_mon_n = 1'b0;
+    cycles(6);
+    #0.2;
+    rst_mon_n = 1'b1;
+    l2.hold   = 1'b0;
+
+    // An APB access in the first cycle after the release, and the first trace pair
+    apb_transfer(1'b0, RegTagShift, '0, value, err, aborted);
+    if (!err && value !== 32'h2) begin
+      mismatch($sformatf("TAG_SHIFT %h right after a monitor reset", value));
+    end
+    wait_idle();
+    if (trp_trap) begin
+      mismatch("trap still pending after a monitor reset");
+    end
+    apb_expect(RegStatus, 32'h1, "STATUS after a monitor reset");
+    apb_expect(RegRecords, 32'h0, "RECORDS after a monitor reset");
+    apb_expect(RegPolicy + 12'(4 * ClsNop), 32'h0, "POLICY after a monitor reset");
+    pack_mode = 0;
+    restore_after_monitor_reset();
+
+    // Reset at each handshake phase of a write and a read, long enough to be seen
+    for (int phase = 0; phase < 5; phase++) begin
+      for (int write = 1; write >= 0; write--) begin
+        apb_with_reset(0, 1'(write), RegPolicy + 12'(4 * 63), 32'h0000_07FF, 0.3 + 5.0 * phase, 12.0,
+                       err, aborted, done_ns, reset_ns);
+        if (aborted) begin
+          mismatch("APB access hung across a monitor reset");
+        end
+        if (done_ns > reset_ns + 30.0) begin
+          mismatch($sformatf("APB access waited %0.1f ns into a monitor reset", done_ns - reset_ns));
+        end
+        apb_expect(RegPolicy + 12'(4 * 63), 32'h0, "POLICY[63] after a reset during its write");
+      end
+    end
+
+    // An access that starts during the reset ends with an error
+    fork
+      begin
+        rst_mon_n = 1'b0;
+        #60.0;
+        rst_mon_n = 1'b1;
+      end
+      begin
+        #20.0;
+        apb_expect_error(1'b1, RegPolicy + 12'(4 * 63), 32'h0000_0123);
+        apb_expect_error(1'b0, RegId, 32'h0);
+      end
+    join
+    apb_expect(RegPolicy + 12'(4 * 63), 32'h0, "POLICY[63] after a refused write");
+
+    // Short reset between clk_apb edges while an access waits
+    errors_seen = 0;
+    for (int phase = 1; phase <= 3; phase++) begin
+      apb_with_reset(0, 1'b1, RegPolicy + 12'(4 * 62), 32'h0000_0555, 5.0 * phase + 0.3, 1.0,
+                     err, aborted, done_ns, reset_ns);
+      if (err) begin
+        errors_seen++;
+      end
+      apb_expect(RegPolicy + 12'(4 * 62), 32'h0, "POLICY[62] after a short reset");
+    end
+    $display("short monitor reset: %0d of 3 waiting accesses ended with pslverr", errors_seen);
+    if (errors_seen == 0) begin
+      mismatch("no access waiting across a short monitor reset ended with pslverr");
+    end
+
+    // Mid-traffic resets at random points, with traffic right after the release
+    for (int i = 0; i < 3; i++) begin
+      restore_after_monitor_reset();
+      background_traffic(60, lines);
+      cycles($urandom_range(20, 60));
+      #0.45;
+      rst_mon_n = 1'b0;
+      cycles($urandom_range(1, 4));
+      #0.1;
+      rst_mon_n = 1'b1;
+    end
+    restore_after_monitor_reset();
+    background_traffic(80, lines);
+  endtask
+
+  // ==========================================================================
+  // reset_apb: APB reset alone, at each handshake phase
+  // ==========================================================================
+  task automatic test_reset_apb();
+      logic [39:0] lines [$];
+    bit          err;
+    bit          aborted;
+    real         done_ns;
+    real         reset_ns;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+
+    taint_registers();
+    bench.working_lines(12, lines);
+    background_traffic(300, lines);
+
+    old_value = 32'h0;
+    for (int phase = 0; phase < 5; phase++) begin
+      for (int write = 1; write >= 0; write--) begin
+        new_value = 32'($urandom()) & 32'h7FF;
+        apb_with_reset(1, 1'(write), RegPolicy + 12'(4 * 62), new_value, 0.3 + 5.0 * phase, 7.1,
+                       err, aborted, done_ns, reset_ns);
+
+        // The first access after the release completes normally
+        apb_transfer(1'b1, RegPolicy + 12'(4 * 61), {21'h0, 11'(phase + 3)}, value, err, aborted);
+        if (err || aborted) begin
+          mismatch("first APB access after an APB reset failed");
+        end
+        apb_expect(RegPolicy + 12'(4 * 61), {21'h0, 11'(phase + 3)}, "POLICY[61] after an APB reset");
+        apb_read(RegPolicy + 12'(4 * 62), value);
+        if (write == 1 && value !== old_value && value !== new_value) begin
+          mismatch($sformatf("POLICY[62] %h after an APB reset in a write, expected %h or %h",
+                             value, old_value, new_value));
+        end
+        if (write == 0 && value !== old_value) begin
+          mismatch($sformatf("POLICY[62] %h changed by a read cut by an APB reset", value));
+        end
+        old_value = value;
+      end
+    end
+
+    // Short APB reset while traffic runs
+    for (int i = 0; i < 4; i++) begin
+      cycles($urandom_range(10, 40));
+      #0.7;
+      rst_apb_n = 1'b0;
+      #($urandom_range(1, 12) * 1.0);
+      rst_apb_n = 1'b1;
+      apb_expect(RegId, IdValue, "ID in the first access after an APB reset");
+    end
+    wait_idle();
+    apb_write(RegPolicy + 12'(4 * 61), 32'h0);
+    apb_write(RegPolicy + 12'(4 * 62), 32'h0);
+  endtask
+
+  // ==========================================================================
+  // reset_fab: fabric reset alone
+  // ==========================================================================
+  task automatic test_reset_fab();
+      logic [39:0] lines [$];
+    int          zero0;
+
+    taint_registers();
+    bench.working_lines(12, lines);
+    background_traffic(250, lines);
+    zero0 = ring.zero_checks;
+    for (int i = 0; i < 8; i++) begin
+      cycles($urandom_range(20, 60));
+      #0.23;
+      rst_fab_n = 1'b0;
+      #(0.4 + 1.3 * i);
+      rst_fab_n = 1'b1;
+      apb_expect(RegId, IdValue, "APB during a fabric reset");
+    end
+    if (ring.zero_checks == zero0) begin
+      mismatch("ring reset never checked");
+    end
+  endtask
+
+  // ==========================================================================
+  // workload: sustained throughput and activity
+  // ==========================================================================
+  task automatic test_workload();
+    logic [26:0] resident [4][16][2];
+    int          tag;
+    int          bank;
+    int          set;
+    int          way;
+    int          reads [$];
+    int          read_due [$];
+    int          roll;
+    int          rd;
+    int          rs1;
+    int          rs2;
+    int          lookups;
+    int          fresh;
+    int          misses;
+    int          writebacks;
+    int          squashes;
+    int          stalls;
+    longint      start_cycle;
+    longint      start_records;
+    longint      stop_cycle;
+    longint      stop_records;
+    logic [39:0] at;
+    record_t     stream [$];
+    record_t     r;
+
+    taint_registers();
+    hit_latency_figure();
+
+    // Warm two lines in each of 16 sets per bank
+    tag = 2000;
+    for (bank = 0; bank < 4; bank++) begin
+      for (set = 0; set < 16; set++) begin
+        for (way = 0; way < 2; way++) begin
+          resident[bank][set][way] = 27'(tag + way);
+          at = bench.tag_byte(tag + way, set, bank);
+          bench.preload_line(at[39:5], InitSet);
+        end
+        bench.push(bench.r_load(50, bench.tag_byte(tag, set, bank)),
+                   bench.r_load(51, bench.tag_byte(tag + 1, set, bank)));
+      end
+    end
+    wait_idle();
+    tag = 3000;
+
+    // The stream: 25% loads, 15% stores, 2% of lookups to a new line
+    lookups = 0;
+    fresh   = 0;
+    for (int i = 0; i < 5200; i++) begin
+      roll = $urandom_range(99);
+      rd   = $urandom_range(1, 47);
+      rs1  = $urandom_range(1, 47);
+      rs2  = $urandom_range(1, 47);
+      if (roll < 40) begin
+        bank = $urandom_range(3);
+        lookups++;
+        if ($urandom_range(999) < 20) begin
+          set = $urandom_range(15);
+          fresh++;
+          resident[bank][set][1] = resident[bank][set][0];
+          resident[bank][set][0] = 27'(tag++);
+          at = bench.tag_byte(int'(resident[bank][set][0]), set, bank);
+          bench.preload_line(at[39:5], InitSet);
+          way = 0;
+        end else begin
+
+          // Stores go to a quarter of the sets, so about a quarter of the victims are dirty
+          set = (roll >= 25) ? 4 * $urandom_range(3) : $urandom_range(15);
+          way = $urandom_range(1);
+        end
+        at = bench.tag_byte(int'(resident[bank][set][way]), set, bank, $urandom_range(3), $urandom_range(7));
+        if (way == 1) begin
+          resident[bank][set][1] = resident[bank][set][0];
+          resident[bank][set][0] = 27'(at >> 13);
+        end
+      end
+      if (roll < 12) begin
+        r = bench.r_load(rd, at);
+      end else if (roll < 25) begin
+        r = bench.r_load(rd, at, ClsLoadChk, rs1);
+      end else if (roll < 33) begin
+        r = bench.r_store(rs2, at);
+      end else if (roll < 38) begin
+        r = bench.r_store(rs2, at, ClsStoreChk, rs1);
+      end else if (roll < 40) begin
+        r = bench.r_tagw(at, 8'($urandom()) | 8'h02);
+      end else if (roll < 70) begin
+        r = bench.r_union(rd, rs1, rs2, 4'($urandom_range(3)), 8'($urandom()));
+      end else if (roll < 80) begin
+        r = bench.rec(ClsCopy, rd, rs1, 0, '0, OpNone, 8'h00);
+      end else if (roll < 90) begin
+        r = bench.r_imm(rd, 8'($urandom()) & 8'hF2);
+      end else begin
+        r = bench.r_check(rs1);
+      end
+
+      // Half of the loaded registers are read once within the next four records
+      if (roll >= 40 && read_due.size() > 0 && read_due[0] <= i) begin
+        r.rs1     = 6'(reads.pop_front());
+        r.rs1_use = 1'b1;
+        void'(read_due.pop_front());
+      end
+      if (roll < 25 && $urandom_range(1) == 1) begin
+        reads.push_back(rd);
+        read_due.push_back(i + $urandom_range(1, 4));
+      end
+      stream.push_back(r);
+    end
+
+    wait_idle();
+    apb_write(RegMisses, 32'h0);
+    apb_write(RegWritebacks, 32'h0);
+    apb_write(RegSquashes, 32'h0);
+    stalls        = stall_edges;
+    start_cycle   = bench.cycle;
+    start_records = bench.accepted_recs;
+    bench.push_stream(stream);
+    wait_drained();
+    stop_cycle   = bench.cycle;
+    stop_records = bench.accepted_recs;
+    wait_idle();
+    read_counter(RegMisses, misses);
+    read_counter(RegWritebacks, writebacks);
+    read_counter(RegSquashes, squashes);
+    $display("workload: %0d records in %0d cycles, %0d lookups, %0d new lines, %0d misses, %0d write-backs, %0d squashes",
+             stop_records - start_records, stop_cycle - start_cycle, lookups, fresh, misses, writebacks, squashes);
+    $display("workload: %0d cycles with a pair offered and not accepted", stall_edges - stalls);
+    $display("FIGURE records_per_kcycle %0d",
+             ((stop_records - start_records) * 1000) / (stop_cycle - start_cycle));
+
+  endtask
+
+  // ==========================================================================
+  // random: random mixes checked by the model
+  // ==========================================================================
+  task automatic test_random();
+      logic [39:0] lines [$];
+    logic [39:0] base;
+    logic [2:0]  shift;
+    logic [39:0] line;
+    logic [1:0]  fwd;
+    logic [2:0]  prop;
+    logic [1:0]  mem;
+    record_t     slots [2];
+    int          cls;
+
+    taint_registers();
+
+    for (int round = 0; round < 3; round++) begin
+
+      // Random policies for classes 32 to 47
+      wait_idle();
+      for (int c = 32; c < 48; c++) begin
+        fwd  = ($urandom_range(4) == 0) ? FwdHold : FwdStall;
+        prop = 3'($urandom_range(7));
+        mem  = 2'($urandom_range(3));
+        if (prop == PropLoad && mem == MemNone) begin
+          mem = MemLoad;
+        end
+        set_policy(c, fwd, prop, mem, 4'($urandom_range(15)));
+      end
+
+      // Random tag map and a pool of lines, some sharing a set
+      base  = {8'($urandom()), 32'($urandom())};
+      shift = 3'($urandom_range(7));
+      set_tag_map(base, shift);
+      lines.delete();
+      for (int i = 0; i < 14; i++) begin
+        line = base + 40'((40'($urandom_range(3)) << 13) + (40'($urandom_range(3)) << 7) + (40'($urandom_range(3)) << 5));
+        bench.preload_line(line[39:5], InitRandom);
+        lines.push_back(line);
+      end
+
+      l2.delay_min = $urandom_range(1, 10);
+      l2.delay_max = $urandom_range(10, 40);
+      l2.ready_pct = $urandom_range(50, 100);
+      for (int i = 0; i < 400; i++) begin
+        if (i % 50 == 0) begin
+          pack_mode  = $urandom_range(3);
+          pack_delay = $urandom_range(4);
+          if (pack_mode == 2) begin
+            pack_mode = 1;
+          end
+        end
+        for (int k = 0; k < 2; k++) begin
+          if ($urandom_range(2) == 0) begin
+            cls = $urandom_range(32, 47);
+            slots[k] = bench.rec(cls, $urandom_range(15), $urandom_range(15), $urandom_range(15),
+                           lines[$urandom_range(lines.size() - 1)] + 40'($urandom_range(31)),
+                           4'($urandom_range(5)), 8'($urandom()), 1'($urandom_range(3) != 0),
+                           1'($urandom_range(3) != 0), 1'($urandom_range(3) != 0));
+          end else begin
+            slots[k] = bench.random_record(lines, 16);
+          end
+        end
+        bench.push(slots[0], slots[1], ($urandom_range(5) == 0) ? 2'($urandom_range(2, 1)) : 2'b11,
+             ($urandom_range(4) == 0) ? $urandom_range(5) : 0);
+      end
+      wait_idle();
+    end
+    l2.ready_pct = 100;
+    l2.delay_min = 20;
+    l2.delay_max = 20;
+  endtask
+
+  // ==========================================================================
+  // review: directed cases of the design review table
+  // ==========================================================================
+  task automatic test_review();
+      logic [39:0] a;
+    logic [39:0] line;
+    logic [39:0] lines [$];
+    bit          err;
+    bit          aborted;
+    real         done_ns;
+    real         reset_ns;
+    int          errors_seen;
+
+    taint_registers();
+    a = bench.tag_byte(bench.new_tag(), 8, 1);
+    bench.preload_line(a[39:5], InitRandom);
+    bench.push1(bench.r_load(50, a));
+    wait_idle();
+
+    // Load four cycles behind a store that drains in between
+    for (int g = 1; g <= 6; g++) begin
+      for (int fill = 0; fill < 2; fill++) begin
+        bench.push(bench.r_imm(20, bench.tag_value(g % 2)), bench.r_imm(21, bench.tag_value(1 - g % 2)),
+                   2'b11, 3);
+        if (fill == 1) begin
+          bench.push(bench.r_store(21, a + 40'(128)), bench.r_store(21, a + 40'(256)));
+        end
+        bench.push1(bench.r_store(20, a + 40'(g)));
+        bench.push1(bench.r_load(22, a + 40'(g), ClsLoadChk, 62), g);
+        bench.push1(bench.r_check(22));
+      end
+    end
+    wait_idle();
+
+    // A miss reaching execute after its line's refill
+    for (int d = 0; d <= 8; d++) begin
+      l2.delay_min = d;
+      l2.delay_max = d;
+      line = bench.tag_byte(bench.new_tag(), 30 + d, d % 4);
+      bench.preload_line(line[39:5], InitRandom);
+      bench.push1(bench.r_load(23, line, ClsLoadChk, 62));
+      for (int i = 0; i < 14; i++) begin
+        bench.push(bench.r_load(24 + i % 4, line + 40'($urandom_range(31)), ClsLoadChk, 63),
+             (i % 3 == 0) ? bench.r_store(60 + i % 4,
+                                          line + 40'($urandom_range(31))) : bench.r_check(24 + i % 4));
+      end
+      wait_idle();
+    end
+    l2.delay_min = 20;
+    l2.delay_max = 20;
+
+    // Sixteen consecutive stores to one line
+    for (int i = 0; i < 8; i++) begin
+      bench.push(bench.r_store(60 + i % 4, a + 40'(2 * i)), bench.r_store(61 + i % 3, a + 40'(2 * i + 17)));
+    end
+    for (int i = 0; i < 8; i++) begin
+      bench.push(bench.r_load(25, a + 40'(2 * i), ClsLoadChk, 62),
+                 bench.r_load(26, a + 40'(2 * i + 17), ClsLoadChk, 63));
+    end
+    wait_idle();
+
+    // Four parked stores to one line replay during the fill, with younger records racing the fill
+    for (int d = 2; d <= 20; d += 6) begin
+      l2.delay_min = d;
+      l2.delay_max = d;
+      for (int gap = 0; gap < 8; gap += 2) begin
+        line = bench.tag_byte(bench.new_tag(), 40 + gap, gap % 4);
+        bench.preload_line(line[39:5], InitRandom);
+        bench.push(bench.r_store(60, line), bench.r_store(61, line + 9));
+        bench.push(bench.r_store(62, line + 18), bench.r_store(63, line + 27));
+        bench.push(bench.r_load(27, line + 9, ClsLoadChk, 62), bench.r_store(60, line + 1), 2'b11, gap);
+        bench.push(bench.r_load(28, line, ClsLoadChk, 63), bench.r_load(29, line + 27, ClsLoadChk, 62),
+                   2'b11, gap);
+        bench.push(bench.r_check(27), bench.r_check(28));
+        wait_idle();
+      end
+    end
+    l2.delay_min = 20;
+    l2.delay_max = 20;
+
+    // Stale trp_empty right after an acceptance, with held records
+    for (int i = 0; i < 6; i++) begin
+      wait_idle();
+      cycles(i);
+      bench.push1((i % 2 == 0) ? bench.rec(ClsHeld, 30, 61, 61) : bench.r_nop());
+      wait_idle();
+    end
+
+    // Short monitor reset while an APB access waits
+    errors_seen = 0;
+    for (int phase = 1; phase <= 3; phase++) begin
+      apb_with_reset(0, 1'b0, RegTagShift, 32'h0, 5.0 * phase + 0.3, 1.0, err, aborted, done_ns, reset_ns);
+      if (err) begin
+        errors_seen++;
+      end
+    end
+    if (errors_seen == 0) begin
+      mismatch("no access waiting across a short monitor reset ended with pslverr");
+    end
+    restore_after_monitor_reset();
+    bench.working_lines(8, lines);
+    background_traffic(60, lines);
+  endtask
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "random";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    $display("test %s seed %0d clk_mon period %0.4f ns", test_name, seed, period_ns);
+
+    if (test_name == "apb") begin
+      power_on_reset();
+    end else begin
+      bring_up();
+    end
+
+    case (test_name)
+      "policies":  test_policies();
+      "deps":      test_deps();
+      "misses":    test_misses();
+      "traps":     test_traps();
+      "apb":       test_apb();
+      "reset_mon": test_reset_mon();
+      "reset_apb": test_reset_apb();
+      "reset_fab": test_reset_fab();
+      "workload":  test_workload();
+      "random":    test_random();
+      "review":    test_review();
+      default:     mismatch($sformatf("unknown test %s", test_name));
+    endcase
+    end_of_test();
+
+    if (ring.checked == 0) begin
+      mismatch("ring checker compared nothing");
+    end
+    $display("cycles %0d, pairs accepted %0d, records %0d, traps %0d",
+             bench.cycle, bench.accepted_pairs, bench.accepted_recs, bench.traps_seen);
+    $display("L2 reads %0d, write-backs %0d, ring flits checked %0d", l2.reads, l2.writebacks, ring.checked);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d mismatches", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    real limit_ns;
+    if (!$value$plusargs("watchdog_ns=%f", limit_ns)) begin
+      limit_ns = 100000.0;
+    end
+    #(limit_ns);
+    mismatch($sformatf("watchdog expired: %0d pairs queued, offering %b, trc_ready %b, trp_empty %b",
+                       bench.offer_q.size(), have_current, trc_ready, trp_empty));
+    $display("watchdog: %0d L2 reads outstanding, %0d held records", l2.pending.size(), bench.held_out);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
