@@ -159,4 +159,29 @@ package rtm_pkg;
     return a[39:5];
   endfunction
 
+  // --------------------------------------------------------------------------
+  // Record parked in a miss queue list, as captured at execute
+  // --------------------------------------------------------------------------
+  typedef struct packed {
+    logic [31:0] pc;
+    logic [5:0]  rs1;
+    logic [5:0]  rs2;
+    logic [5:0]  rd;
+    logic        rs1_use;
+    logic        rs2_use;
+    logic        rd_use;
+    logic [3:0]  tag_op;
+    logic [7:0]  tag_imm;
+    logic [2:0]  prop;
+    logic [1:0]  mem;
+    logic [3:0]  check;
+    logic [4:0]  offset;
+    logic        rs1_pending;
+    logic        rs2_pending;
+    logic [7:0]  rs1_tag;
+    logic [7:0]  rs2_tag;
+    logic        from_line;
+    logic [7:0]  mem_tag;
+  } parked_t;
+
 endpackage

@@ -1,0 +1,630 @@
+// ============================================================================
+// rtm_mq.sv : miss and write-back queue with parked lists
+// ============================================================================
+
+module rtm_mq
+  import rtm_pkg::*;
+#(
+  parameter int MQ_ENTRIES = 8
+) (
+  input  logic                                clk,
+  input  logic                                rst_n,
+
+  // Allocation and parking from execute
+  input  logic                                alloc_valid,
+  input  logic [EntryIdWidth-1:0]             alloc_entry,
+  input  logic [34:0]                         alloc_line,
+  input  logic                                alloc_way,
+  input  logic                                alloc_victim_valid,
+  input  seq_t                                alloc_seq,
+  input  logic [1:0]                          park_valid,
+  input  logic [1:0][EntryIdWidth-1:0]        park_entry,
+  input  parked_t [1:0]                       park_rec,
+
+  // Entry state to execute
+  output logic [MQ_ENTRIES-1:0]               mq_busy,
+  output logic [MQ_ENTRIES-1:0]               mq_woken,
+  output logic [MQ_ENTRIES-1:0][2:0]          mq_count,
+  output logic [MQ_ENTRIES-1:0][34:0]         mq_line,
+  output logic [MQ_ENTRIES-1:0]               mq_victim_way,
+
+  // Replay
+  output logic                                replay_bubble,
+  output logic [1:0]                          rp_valid,
+  output parked_t [1:0]                       rp_rec,
+  output logic [1:0][63:0]                    rp_word,
+  output logic                                rp_last,
+  output logic [EntryIdWidth-1:0]             rp_entry,
+  input  logic                                rp_take,
+  input  logic [1:0]                          rp_store_valid,
+  input  logic [1:0][63:0]                    rp_store_word,
+
+  // Retire and parked records
+  output logic [MQ_ENTRIES-1:0]               mq_retire,
+  output logic                                mq_parked_any,
+  output seq_t                                mq_oldest_parked_seq,
+
+  // Invalidate
+  output logic [NumBanks-1:0]                 inv_valid,
+  output logic [NumBanks-1:0][5:0]            inv_set,
+  output logic [NumBanks-1:0]                 inv_way,
+
+  // Readout
+  output logic [NumBanks-1:0]                 ro_valid,
+  output logic [NumBanks-1:0][5:0]            ro_set,
+  output logic [NumBanks-1:0]                 ro_way,
+  input  logic [NumBanks-1:0]                 ro_done,
+  input  logic [NumBanks-1:0]                 ro_dirty,
+  input  logic [NumBanks-1:0][TagWidth-1:0]   ro_tag,
+  input  logic [NumBanks-1:0][LineWidth-1:0]  ro_data,
+
+  // Fill
+  output logic [NumBanks-1:0]                 fl_valid,
+  output logic [NumBanks-1:0][5:0]            fl_set,
+  output logic [NumBanks-1:0]                 fl_way,
+  output logic [NumBanks-1:0][TagWidth-1:0]   fl_tag,
+  output logic [NumBanks-1:0]                 fl_dirty,
+  output logic [NumBanks-1:0][LineWidth-1:0]  fl_data,
+  input  logic [NumBanks-1:0]                 fl_done,
+
+  // L2 request
+  output logic                                l2_req_valid,
+  input  logic                                l2_req_ready,
+  output logic                                l2_req_write,
+  output logic [LineAddrWidth-1:0]            l2_req_addr,
+  output logic [LineWidth-1:0]                l2_req_data,
+  output logic [EntryIdWidth-1:0]             l2_req_id,
+
+  // L2 response
+  input  logic                                l2_rsp_valid,
+  output logic                                l2_rsp_ready,
+  input  logic [LineWidth-1:0]                l2_rsp_data,
+  input  logic [EntryIdWidth-1:0]             l2_rsp_id,
+
+  // Counters
+  output logic                                cnt_miss,
+  output logic                                cnt_writeback
+);
+
+  localparam int Entries    = MQ_ENTRIES;
+  localparam int IndexWidth = $clog2(Entries);
+
+  typedef logic [Entries-1:0] entry_vec_t;
+
+  typedef enum logic [2:0] {
+    StateFree,
+    StateWait,
+    StateWoken,
+    StateReplay,
+    StateFill,
+    StatePost
+  } state_t;
+
+  function automatic entry_vec_t lowest(input entry_vec_t v);
+    entry_vec_t first;
+    first = '0;
+    for (int e = Entries - 1; e >= 0; e--) begin
+      if (v[e]) begin
+        first = '0;
+        first[e] = 1'b1;
+      end
+    end
+    return first;
+  endfunction
+
+  function automatic logic [EntryIdWidth-1:0] entry_encode(input entry_vec_t v);
+    logic [EntryIdWidth-1:0] id;
+    id = '0;
+    for (int e = 0; e < Entries; e++) begin
+      id = id | (v[e] ? EntryIdWidth'(e) : '0);
+    end
+    return id;
+  endfunction
+
+  function automatic logic [IndexWidth-1:0] entry_index(input entry_vec_t v);
+    logic [IndexWidth-1:0] id;
+    id = '0;
+    for (int e = 0; e < Entries; e++) begin
+      id = id | (v[e] ? IndexWidth'(e) : '0);
+    end
+    return id;
+  endfunction
+
+  function automatic entry_vec_t entry_onehot(input logic [EntryIdWidth-1:0] id);
+    entry_vec_t v;
+    for (int e = 0; e < Entries; e++) begin
+      v[e] = id == EntryIdWidth'(e);
+    end
+    return v;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Entry storage
+  // --------------------------------------------------------------------------
+  state_t                 state           [Entries];
+  logic [2:0]             count           [Entries];
+  logic [34:0]            line            [Entries];
+  logic [LineWidth-1:0]   line_data       [Entries];
+  parked_t                list            [Entries][ListDepth];
+  seq_t                   first_seq       [Entries];
+  logic                   victim_way      [Entries];
+  logic [TagWidth-1:0]    victim_tag      [Entries];
+  logic                   victim_dirty    [Entries];
+  logic                   readout_pending [Entries];
+  logic                   readout_started [Entries];
+  logic                   writeback_sent  [Entries];
+  logic                   read_sent       [Entries];
+  logic                   read_accepted   [Entries];
+  logic                   fill_started    [Entries];
+  logic                   line_dirty      [Entries];
+  logic [2:0]             age             [Entries];
+  logic [1:0]             post_count      [Entries];
+  entry_vec_t             allocated_before          [Entries];
+
+  entry_vec_t busy;
+  entry_vec_t waiting;
+  entry_vec_t woken;
+  entry_vec_t filling;
+  entry_vec_t parked_entries;
+
+  always_comb begin
+    for (int e = 0; e < Entries; e++) begin
+      busy[e]           = state[e] != StateFree;
+      waiting[e]        = state[e] == StateWait;
+      woken[e]          = state[e] == StateWoken;
+      filling[e]        = state[e] == StateFill && !fill_started[e];
+      parked_entries[e] = state[e] == StateWait || state[e] == StateWoken || state[e] == StateReplay;
+      mq_count[e]       = count[e];
+      mq_line[e]        = line[e];
+      mq_victim_way[e]  = victim_way[e];
+    end
+  end
+
+  assign mq_busy  = busy;
+  assign mq_woken = busy & ~waiting;
+
+  // Oldest of a set of entries, by allocation order
+  function automatic entry_vec_t oldest(input entry_vec_t v, input entry_vec_t older [Entries]);
+    entry_vec_t first;
+    for (int e = 0; e < Entries; e++) begin
+      first[e] = v[e] && (v & older[e]) == '0;
+    end
+    return first;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Per-bank readout and fill
+  // --------------------------------------------------------------------------
+  entry_vec_t                             readout_start_vec;
+  entry_vec_t                             readout_finish_vec;
+  entry_vec_t                             fill_start_vec;
+  entry_vec_t                             fill_finish_vec;
+  logic [NumBanks-1:0][EntryIdWidth-1:0]  readout_owner;
+  logic [NumBanks-1:0][EntryIdWidth-1:0]  fill_owner;
+  logic [NumBanks-1:0][Entries-1:0]       readout_pick;
+  logic [NumBanks-1:0][Entries-1:0]       fill_pick;
+  logic [NumBanks-1:0]                    readout_start;
+  logic [NumBanks-1:0]                    fill_start;
+
+  for (genvar b = 0; b < NumBanks; b++) begin : g_bank
+    entry_vec_t readout_ready;
+    entry_vec_t fill_ready;
+    entry_vec_t fill_owner_vec;
+
+    // Readout waits 8 cycles after allocation for stores in flight to reach the buffer
+    always_comb begin
+      for (int e = 0; e < Entries; e++) begin
+        readout_ready[e] = waiting[e] && readout_pending[e] && !readout_started[e]
+                           && age[e] == 3'd7 && line[e][1:0] == 2'(b);
+        fill_ready[e]    = filling[e] && line[e][1:0] == 2'(b);
+      end
+    end
+
+    assign readout_pick[b]  = lowest(readout_ready);
+    assign fill_pick[b]     = lowest(fill_ready);
+    assign readout_start[b] = !ro_valid[b] && readout_ready != '0;
+    assign fill_start[b]    = !fl_valid[b] && fill_ready != '0;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        ro_valid[b] <= 1'b0;
+        fl_valid[b] <= 1'b0;
+      end else begin
+        if (readout_start[b]) begin
+          ro_valid[b] <= 1'b1;
+        end else if (ro_done[b]) begin
+          ro_valid[b] <= 1'b0;
+        end
+        if (fill_start[b]) begin
+          fl_valid[b] <= 1'b1;
+        end else if (fl_done[b]) begin
+          fl_valid[b] <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (readout_start[b]) begin
+        readout_owner[b] <= entry_encode(readout_pick[b]);
+        ro_set[b]        <= line[entry_index(readout_pick[b])][7:2];
+        ro_way[b]        <= victim_way[entry_index(readout_pick[b])];
+      end
+      if (fill_start[b]) begin
+        fill_owner[b] <= entry_encode(fill_pick[b]);
+        fl_set[b]     <= line[entry_index(fill_pick[b])][7:2];
+        fl_way[b]     <= victim_way[entry_index(fill_pick[b])];
+        fl_tag[b]     <= line[entry_index(fill_pick[b])][34:8];
+        fl_dirty[b]   <= line_dirty[entry_index(fill_pick[b])];
+      end
+    end
+
+    // The line buffer holds still during the fill
+    assign fill_owner_vec = entry_onehot(fill_owner[b]);
+    always_comb begin
+      fl_data[b] = '0;
+      for (int e = 0; e < Entries; e++) begin
+        fl_data[b] = fl_data[b] | (fill_owner_vec[e] ? line_data[e] : '0);
+      end
+    end
+  end
+
+  always_comb begin
+    readout_start_vec  = '0;
+    readout_finish_vec = '0;
+    fill_start_vec     = '0;
+    fill_finish_vec    = '0;
+    for (int b = 0; b < NumBanks; b++) begin
+      readout_start_vec  = readout_start_vec | (readout_start[b] ? readout_pick[b] : '0);
+      readout_finish_vec = readout_finish_vec
+                           | (ro_valid[b] && ro_done[b] ? entry_onehot(readout_owner[b]) : '0);
+      fill_start_vec     = fill_start_vec | (fill_start[b] ? fill_pick[b] : '0);
+      fill_finish_vec    = fill_finish_vec
+                           | (fl_valid[b] && fl_done[b] ? entry_onehot(fill_owner[b]) : '0);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // L2 requests in allocation order, write-back ahead of read
+  // --------------------------------------------------------------------------
+  entry_vec_t              request_wanted;
+  entry_vec_t              request_head;
+  logic [EntryIdWidth-1:0] head;
+  logic [IndexWidth-1:0]   head_index;
+  logic                    head_ready;
+  logic                    head_writeback;
+  logic                    request_load;
+  entry_vec_t              request_writeback_vec;
+  entry_vec_t              request_read_vec;
+  entry_vec_t              read_accept_vec;
+  entry_vec_t              response_vec;
+  entry_vec_t              request_id_vec;
+
+  always_comb begin
+    for (int e = 0; e < Entries; e++) begin
+      request_wanted[e] = waiting[e] && !read_sent[e];
+    end
+  end
+
+  assign request_head   = oldest(request_wanted, allocated_before);
+  assign head           = entry_encode(request_head);
+  assign head_index     = entry_index(request_head);
+  assign head_ready     = request_wanted != '0 && !readout_pending[head_index];
+  assign head_writeback = victim_dirty[head_index] && !writeback_sent[head_index];
+  assign request_load   = (!l2_req_valid || l2_req_ready) && head_ready;
+
+  assign request_writeback_vec = request_load && head_writeback ? request_head : '0;
+  assign request_read_vec      = request_load && !head_writeback ? request_head : '0;
+  assign read_accept_vec       = l2_req_valid && l2_req_ready && !l2_req_write
+                                 ? entry_onehot(l2_req_id) : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      l2_req_valid <= 1'b0;
+    end else if (request_load) begin
+      l2_req_valid <= 1'b1;
+    end else if (l2_req_ready) begin
+      l2_req_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_load) begin
+      l2_req_write <= head_writeback;
+      l2_req_addr  <= head_writeback ? {victim_tag[head_index], line[head_index][7:0]} : line[head_index];
+      l2_req_id    <= head;
+    end
+  end
+
+  // Write-back data stays in the line buffer until the read is accepted
+  assign request_id_vec = entry_onehot(l2_req_id);
+  always_comb begin
+    l2_req_data = '0;
+    for (int e = 0; e < Entries; e++) begin
+      l2_req_data = l2_req_data | (request_id_vec[e] ? line_data[e] : '0);
+    end
+  end
+
+  // Responses to entries that are not waiting for their read are dropped
+  assign l2_rsp_ready = 1'b1;
+
+  always_comb begin
+    for (int e = 0; e < Entries; e++) begin
+      response_vec[e] = l2_rsp_valid && l2_rsp_id == EntryIdWidth'(e) && waiting[e] && read_accepted[e];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Replay sequencer: one entry at a time, two records per bubble
+  // --------------------------------------------------------------------------
+  logic                    replay_active;
+  entry_vec_t              replay_vec;
+  logic                    replay_second;
+  logic [1:0]              bubbles;
+  entry_vec_t              pick_vec;
+  logic                    pick;
+  logic [EntryIdWidth-1:0] pick_id;
+  logic [IndexWidth-1:0]   pick_index;
+  logic [IndexWidth-1:0]   replay_index;
+  logic [2:0]              pick_count;
+  logic [2:0]              replay_count;
+  logic                    take;
+  entry_vec_t              take_vec;
+
+  assign pick_vec     = lowest(woken);
+  assign pick         = !replay_active && woken != '0;
+  assign pick_id      = entry_encode(pick_vec);
+  assign pick_index   = entry_index(pick_vec);
+  assign replay_index = entry_index(replay_vec);
+  assign pick_count   = count[pick_index];
+  assign replay_count = count[replay_index];
+  assign take         = replay_active && rp_take;
+  assign take_vec     = take ? replay_vec : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_active <= 1'b0;
+      rp_valid      <= '0;
+      rp_last       <= 1'b0;
+      bubbles       <= '0;
+    end else begin
+      if (pick) begin
+        replay_active <= 1'b1;
+        rp_valid      <= {pick_count >= 3'd2, 1'b1};
+        rp_last       <= pick_count <= 3'd2;
+        bubbles       <= pick_count >= 3'd3 ? 2'd2 : 2'd1;
+      end else begin
+        if (take && rp_last) begin
+          replay_active <= 1'b0;
+          rp_valid      <= '0;
+          rp_last       <= 1'b0;
+        end else if (take) begin
+          rp_valid      <= {replay_count == 3'(ListDepth), 1'b1};
+          rp_last       <= 1'b1;
+        end
+        if (bubbles != 2'd0) begin
+          bubbles <= bubbles - 2'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick) begin
+      rp_entry      <= pick_id;
+      replay_vec    <= pick_vec;
+      replay_second <= 1'b0;
+      rp_rec        <= {list[pick_index][1], list[pick_index][0]};
+    end else if (take && !replay_second) begin
+      replay_second <= 1'b1;
+      rp_rec        <= {list[replay_index][3], list[replay_index][2]};
+    end
+  end
+
+  assign replay_bubble = bubbles != 2'd0;
+
+  for (genvar l = 0; l < 2; l++) begin : g_replay_word
+    always_comb begin
+      rp_word[l] = '0;
+      for (int e = 0; e < Entries; e++) begin
+        rp_word[l] = rp_word[l] | (replay_vec[e] ? line_data[e][64*rp_rec[l].offset[4:3] +: 64] : '0);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Entries
+  // --------------------------------------------------------------------------
+  entry_vec_t alloc_vec;
+
+  assign alloc_vec = alloc_valid ? entry_onehot(alloc_entry) : '0;
+
+  for (genvar e = 0; e < Entries; e++) begin : g_entry
+    logic       park0;
+    logic       park1;
+    logic [2:0] slot1;
+    logic       retire;
+    logic       store_taken;
+
+    assign park0       = park_valid[0] && park_entry[0] == EntryIdWidth'(e);
+    assign park1       = park_valid[1] && park_entry[1] == EntryIdWidth'(e);
+    assign slot1       = count[e] + (park0 ? 3'd1 : 3'd0);
+    assign retire      = state[e] == StatePost && post_count[e] == 2'd2;
+    assign store_taken = rp_store_valid != 2'b00;
+
+    // State
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        state[e]     <= StateFree;
+        count[e]     <= '0;
+        mq_retire[e] <= 1'b0;
+      end else begin
+        mq_retire[e] <= retire;
+        if (retire) begin
+          count[e] <= '0;
+        end else begin
+          count[e] <= count[e] + (park0 ? 3'd1 : 3'd0) + (park1 ? 3'd1 : 3'd0);
+        end
+        case (state[e])
+          StateFree:   if (alloc_vec[e])          state[e] <= StateWait;
+          StateWait:   if (response_vec[e])       state[e] <= StateWoken;
+          StateWoken:  if (pick && pick_vec[e])   state[e] <= StateReplay;
+          StateReplay: if (take_vec[e] && rp_last) state[e] <= StateFill;
+          StateFill:   if (fill_finish_vec[e])    state[e] <= StatePost;
+          StatePost:   if (retire)                state[e] <= StateFree;
+          default:                                state[e] <= StateFree;
+        endcase
+      end
+    end
+
+    // Progress flags, all set up at allocation
+    always_ff @(posedge clk) begin
+      if (alloc_vec[e]) begin
+        line[e]            <= alloc_line;
+        first_seq[e]       <= alloc_seq;
+        victim_way[e]      <= alloc_way;
+        victim_dirty[e]    <= 1'b0;
+        readout_pending[e] <= alloc_victim_valid;
+        readout_started[e] <= 1'b0;
+        writeback_sent[e]  <= 1'b0;
+        read_sent[e]       <= 1'b0;
+        read_accepted[e]   <= 1'b0;
+        fill_started[e]    <= 1'b0;
+        line_dirty[e]      <= 1'b0;
+        age[e]             <= '0;
+      end else begin
+        if (age[e] != 3'd7) begin
+          age[e] <= age[e] + 3'd1;
+        end
+        if (readout_start_vec[e]) begin
+          readout_started[e] <= 1'b1;
+        end
+        if (readout_finish_vec[e]) begin
+          readout_pending[e] <= 1'b0;
+          victim_dirty[e]    <= ro_dirty[line[e][1:0]];
+          victim_tag[e]      <= ro_tag[line[e][1:0]];
+        end
+        if (request_writeback_vec[e]) begin
+          writeback_sent[e] <= 1'b1;
+        end
+        if (request_read_vec[e]) begin
+          read_sent[e] <= 1'b1;
+        end
+        if (read_accept_vec[e]) begin
+          read_accepted[e] <= 1'b1;
+        end
+        if (take_vec[e] && store_taken) begin
+          line_dirty[e] <= 1'b1;
+        end
+        if (fill_start_vec[e]) begin
+          fill_started[e] <= 1'b1;
+        end
+      end
+      if (fill_finish_vec[e]) begin
+        post_count[e] <= '0;
+      end else if (state[e] == StatePost) begin
+        post_count[e] <= post_count[e] + 2'd1;
+      end
+    end
+
+    // Allocation order: every busy entry is older than a new one
+    always_ff @(posedge clk) begin
+      if (alloc_vec[e]) begin
+        allocated_before[e] <= busy;
+      end else if (alloc_valid) begin
+        allocated_before[e] <= allocated_before[e] & ~alloc_vec;
+      end
+    end
+
+    // Parked list
+    for (genvar k = 0; k < ListDepth; k++) begin : g_list
+      always_ff @(posedge clk) begin
+        if (park1 && slot1 == 3'(k)) begin
+          list[e][k] <= park_rec[1];
+        end else if (park0 && count[e] == 3'(k)) begin
+          list[e][k] <= park_rec[0];
+        end
+      end
+    end
+
+    // Line buffer: readout, then response, then replayed stores
+    for (genvar w = 0; w < WordsPerLine; w++) begin : g_word
+      logic store0;
+      logic store1;
+
+      assign store0 = take_vec[e] && rp_store_valid[0] && rp_rec[0].offset[4:3] == 2'(w);
+      assign store1 = take_vec[e] && rp_store_valid[1] && rp_rec[1].offset[4:3] == 2'(w);
+
+      always_ff @(posedge clk) begin
+        if (readout_finish_vec[e]) begin
+          line_data[e][64*w +: 64] <= ro_data[line[e][1:0]][64*w +: 64];
+        end else if (response_vec[e]) begin
+          line_data[e][64*w +: 64] <= l2_rsp_data[64*w +: 64];
+        end else if (store1) begin
+          line_data[e][64*w +: 64] <= rp_store_word[1];
+        end else if (store0) begin
+          line_data[e][64*w +: 64] <= rp_store_word[0];
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Oldest parked record
+  // --------------------------------------------------------------------------
+  // The first record of the oldest entry with records still parked; it stays
+  // reported until its whole list has replayed, which only errs on the old side.
+  entry_vec_t parked_oldest;
+  seq_t       parked_seq;
+
+  assign parked_oldest = oldest(parked_entries, allocated_before);
+
+  always_comb begin
+    parked_seq = '0;
+    for (int e = 0; e < Entries; e++) begin
+      parked_seq = parked_seq | (parked_oldest[e] ? first_seq[e] : '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mq_parked_any <= 1'b0;
+    end else begin
+      mq_parked_any <= parked_entries != '0 || alloc_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mq_oldest_parked_seq <= parked_entries != '0 ? parked_seq : alloc_seq;
+  end
+
+  // --------------------------------------------------------------------------
+  // Invalidate and counters
+  // --------------------------------------------------------------------------
+  logic [5:0] invalidate_set;
+  logic       invalidate_way;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inv_valid     <= '0;
+      cnt_miss      <= 1'b0;
+      cnt_writeback <= 1'b0;
+    end else begin
+      for (int b = 0; b < NumBanks; b++) begin
+        inv_valid[b] <= alloc_valid && alloc_line[1:0] == 2'(b);
+      end
+      cnt_miss      <= alloc_valid;
+      cnt_writeback <= l2_req_valid && l2_req_ready && l2_req_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    invalidate_set <= alloc_line[7:2];
+    invalidate_way <= alloc_way;
+  end
+
+  for (genvar b = 0; b < NumBanks; b++) begin : g_invalidate
+    assign inv_set[b] = invalidate_set;
+    assign inv_way[b] = invalidate_way;
+  end
+
+endmodule
