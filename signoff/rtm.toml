@@ -47,3 +47,36 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Port budgets in shift mode, the same shares as in the functional mode
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name       = "trc_*"
+modes      = ["shift"]
+input_pct  = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+
+[[timing.port]]
+name       = "trp_*"
+modes      = ["shift"]
+input_pct  = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+
+[[timing.port]]
+name       = "l2_*"
+modes      = ["shift"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name       = "fab_*"
+modes      = ["shift"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name       = "apb_*"
+modes      = ["shift"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]

@@ -1,0 +1,160 @@
+# ============================================================================
+# Makefile : rtm build from RTL through placement
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+ROOT        := $(CURDIR)
+FLOW_DIR    := $(ROOT)/flow
+RTL_DIR     := $(ROOT)/rtl
+BUILD_DIR   ?= $(ROOT)/build/rtm
+
+include $(FLOW_DIR)/config.mk
+
+RTL_FILES   ?= $(RTL_DIR)/rtm_pkg.sv $(filter-out $(RTL_DIR)/rtm_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+SDC_FILE    ?= $(FLOW_DIR)/rtm.sdc
+
+YOSYS       ?= yosys
+OPENROAD    ?= openroad -no_init -no_splash -exit -threads $(THREADS)
+PYTHON      ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
+export FLOW_DIR BUILD_DIR RTL_FILES SDC_FILE MQ_ENTRIES PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS \
+       MACRO_LIBS SLOW_LIBS FAST_LIBS DFF_LIB TRACKS_TCL RC_TCL DONT_USE_CELLS CLOCK_PS ICG_CELL \
+       GATE_CELL GATE_MIN_FLOPS TIE_HI TIE_LO BUFFER_CELL CORE_UTILIZATION CORE_ASPECT CORE_MARGIN \
+       BANK_COLUMN TAG_CHANNEL MACRO_HALO RING_CHANNEL_MIN THREADS TAP_CELL TAP_DISTANCE \
+       PLACE_DENSITY MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER SCAN_CHAINS
+
+# ----------------------------------------------------------------------------
+# Content keys: a stage reruns when the text of its inputs or settings changes
+# ----------------------------------------------------------------------------
+# $(call key,NAME,FILES,SETTINGS) rewrites BUILD_DIR/NAME.key only when its hash changes.
+define key
+	@mkdir -p $(BUILD_DIR)/logs
+	@{ cat $(2); echo '$(3)'; } | sha256sum > $(BUILD_DIR)/$(1).key.new
+	@cmp -s $(BUILD_DIR)/$(1).key.new $(BUILD_DIR)/$(1).key \
+	  && rm $(BUILD_DIR)/$(1).key.new || mv $(BUILD_DIR)/$(1).key.new $(BUILD_DIR)/$(1).key
+endef
+
+# $(call run,STAGE,COMMAND) writes the stage's log and its run time in seconds.
+define run
+	/usr/bin/time -f '%e' -o $(BUILD_DIR)/logs/$(1).seconds $(2) > $(BUILD_DIR)/logs/$(1).log
+endef
+
+.PHONY: FORCE synth floorplan place images summary checks ci-flow clean-rtm
+FORCE:
+
+SYNTH_INPUTS     = $(RTL_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/icg_map.v $(FLOW_DIR)/config.mk
+FLOORPLAN_INPUTS = $(BUILD_DIR)/1_synth.v $(FLOW_DIR)/load.tcl $(FLOW_DIR)/floorplan.tcl \
+                   $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/config.mk
+PLACE_INPUTS     = $(BUILD_DIR)/2_floorplan.odb $(SDC_FILE) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/place.tcl \
+                   $(FLOW_DIR)/paths.tcl $(FLOW_DIR)/config.mk
+REPAIR_INPUTS    = $(BUILD_DIR)/3_1_global_place.odb $(FLOW_DIR)/place_repair.tcl $(FLOW_DIR)/paths.tcl
+
+$(BUILD_DIR)/synth.key: FORCE
+	$(call key,synth,$(SYNTH_INPUTS),$(MQ_ENTRIES))
+$(BUILD_DIR)/floorplan.key: $(BUILD_DIR)/1_synth.v FORCE
+	$(call key,floorplan,$(FLOORPLAN_INPUTS),)
+$(BUILD_DIR)/place.key: $(BUILD_DIR)/2_floorplan.odb FORCE
+	$(call key,place,$(PLACE_INPUTS),)
+$(BUILD_DIR)/repair.key: $(BUILD_DIR)/3_1_global_place.odb FORCE
+	$(call key,repair,$(REPAIR_INPUTS),)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+synth: $(BUILD_DIR)/1_synth.v
+
+$(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/synth.key
+	$(call run,1_synth,$(YOSYS) -c $(FLOW_DIR)/synth.tcl)
+	$(PYTHON) $(FLOW_DIR)/checks/cell_count.py $(BUILD_DIR)/reports/synth_stat.txt \
+	  | tee $(BUILD_DIR)/reports/synth_cells.txt
+	ln -sf 1_synth.v $(BUILD_DIR)/synth.v
+
+# ----------------------------------------------------------------------------
+# Floorplan, pins and power grid
+# ----------------------------------------------------------------------------
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/floorplan.key
+	$(call run,2_1_floorplan,$(OPENROAD) $(FLOW_DIR)/floorplan.tcl)
+	$(call run,2_2_pins,$(OPENROAD) $(FLOW_DIR)/pins.tcl)
+	$(call run,2_3_pdn,$(OPENROAD) $(FLOW_DIR)/pdn.tcl)
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+place: $(BUILD_DIR)/3_place.odb
+
+$(BUILD_DIR)/3_1_global_place.odb: $(BUILD_DIR)/place.key
+	$(call run,3_1_global_place,$(OPENROAD) $(FLOW_DIR)/place.tcl)
+
+$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/repair.key
+	$(call run,3_2_place_repair,$(OPENROAD) $(FLOW_DIR)/place_repair.tcl)
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+images: $(BUILD_DIR)/images/2_floorplan.png $(BUILD_DIR)/images/3_place.png \
+        $(BUILD_DIR)/images/3_place_registers.png
+
+$(BUILD_DIR)/images/%_registers.png: $(BUILD_DIR)/%.odb $(FLOW_DIR)/register_map.tcl $(FLOW_DIR)/register_map.py
+	@mkdir -p $(@D)
+	MAP_DB=$< MAP_TEXT=$(BUILD_DIR)/images/$*_boxes.txt $(OPENROAD) $(FLOW_DIR)/register_map.tcl \
+	  > $(BUILD_DIR)/logs/$*_register_map.log
+	$(PYTHON) $(FLOW_DIR)/register_map.py $(BUILD_DIR)/images/$*_boxes.txt $@
+
+$(BUILD_DIR)/images/%.png: $(BUILD_DIR)/%.odb $(FLOW_DIR)/images.py
+	@mkdir -p $(@D)
+	$(PYTHON) $(FLOW_DIR)/images.py $(BUILD_DIR)/$*.def $@
+
+# ----------------------------------------------------------------------------
+# Key report lines of a placed run
+# ----------------------------------------------------------------------------
+summary: $(BUILD_DIR)/3_place.odb
+	$(PYTHON) $(FLOW_DIR)/summary.py $(BUILD_DIR)/reports > $(BUILD_DIR)/reports/summary.txt
+
+# ----------------------------------------------------------------------------
+# Checks, and the flow as CI runs it
+# ----------------------------------------------------------------------------
+CHECK_DB ?= $(BUILD_DIR)/3_1_global_place.odb
+
+checks: $(CHECK_DB)
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) $(FLOW_DIR)/checks/floorplan_targets.tcl | tee $(BUILD_DIR)/reports/floorplan_targets.txt
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) $(FLOW_DIR)/checks/vt_share.tcl | tee $(BUILD_DIR)/reports/vt_share.txt
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) $(FLOW_DIR)/checks/supplies.tcl | tee $(BUILD_DIR)/reports/supplies.txt
+
+ci-flow: $(BUILD_DIR)/3_1_global_place.odb
+	$(MAKE) checks CHECK_DB=$(BUILD_DIR)/3_1_global_place.odb
+
+clean-rtm:
+	rm -rf $(BUILD_DIR)
+
+# ----------------------------------------------------------------------------
+# Murphi models and the four-state reset check
+# ----------------------------------------------------------------------------
+include models/model.mk
+include scripts/xcheck.mk
+
+# ----------------------------------------------------------------------------
+# Continuous integration: function checks and the flow side by side
+# ----------------------------------------------------------------------------
+SIGNOFF      ?= signoff
+SIGNOFF_JOBS ?= 8
+
+.PHONY: ci ci-function ci-layout ci-early
+
+ci:
+	$(MAKE) -j2 ci-function ci-layout
+
+ci-function:
+	$(SIGNOFF) run signoff/rtm.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/ci-function
+
+ci-layout: ci-flow xcheck
+	$(MAKE) ci-early
+
+ci-early:
+	$(SIGNOFF) run signoff/rtm.toml --early $(BUILD_DIR)/3_1_global_place.odb \
+	  --out build/signoff/ci-early
