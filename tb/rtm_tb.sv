@@ -152,6 +152,14 @@ module rtm_tb;
 
   bit ring_armed = 1'b0;
 
+  // Pair positions swept around a fill
+  localparam int FillEdgeSweep       = 48;
+
+  // Acceptance to write-back of a victim whose buffered store blocks the readout: 8 cycles to
+  // execute, 6 before the readout, five bank operations of up to 5 cycles under the starvation
+  // hold, and a few cycles to the port. Without the hold the drain waits for the FIFO to fill.
+  localparam int BlockedReadoutLimit = 60;
+
   rtm_tb_ring ring (
     .clk      (clk_fab),
     .rst_n    (rst_fab_n),
@@ -370,14 +378,23 @@ module rtm_tb;
   bit          apb_rsp_err   = 1'b0;
   bit          apb_rsp_abort = 1'b0;
 
+  // Release time of the APB reset, to find an access that starts in the first cycle after it
+  real apb_release_ns = -100.0;
+
+  always @(posedge rst_apb_n) begin
+    apb_release_ns = $realtime;
+  end
+
   initial begin : apb_master
     int waits;
+    bit first;
     forever begin
       wait (apb_request);
       apb_rsp_rdata = '0;
       apb_rsp_err   = 1'b0;
       apb_rsp_abort = 1'b0;
       @(posedge clk_apb);
+      first = rst_apb_n && $realtime - apb_release_ns < 5.0;
       apb_psel    <= 1'b1;
       apb_penable <= 1'b0;
       apb_pwrite  <= apb_req_write;
@@ -397,6 +414,9 @@ module rtm_tb;
         if (apb_pready) begin
           apb_rsp_rdata = apb_prdata;
           apb_rsp_err   = apb_pslverr;
+          if (first && waits < 3) begin
+            mismatch($sformatf("first APB access after an APB reset completed after %0d wait states", waits));
+          end
           break;
         end
         waits++;
@@ -409,6 +429,22 @@ module rtm_tb;
       apb_psel    <= 1'b0;
       apb_penable <= 1'b0;
       apb_request  = 1'b0;
+    end
+  end
+
+  // An access may end with an error until its setup phase begins at the fourth clk_apb edge
+  // after a monitor reset is released, so accesses that must complete wait for that edge.
+  int apb_edges_released = 100;
+
+  always @(negedge rst_mon_n) begin
+    apb_edges_released = 0;
+  end
+
+  always @(posedge clk_apb) begin
+    if (!rst_mon_n) begin
+      apb_edges_released = 0;
+    end else if (apb_edges_released < 100) begin
+      apb_edges_released++;
     end
   end
 
@@ -426,9 +462,10 @@ module rtm_tb;
   endtask
 
   task automatic apb_write(input logic [11:0] addr, input logic [31:0] data);
-      logic [31:0] rdata;
+    logic [31:0] rdata;
     bit          err;
     bit          aborted;
+    wait (rst_mon_n && apb_edges_released >= 3);
     apb_transfer(1'b1, addr, data, rdata, err, aborted);
     if (err || aborted) begin
       mismatch($sformatf("APB write %h to %h ended with error %0d", data, addr, err));
@@ -436,8 +473,9 @@ module rtm_tb;
   endtask
 
   task automatic apb_read(input logic [11:0] addr, output logic [31:0] data);
-      bit err;
+    bit err;
     bit aborted;
+    wait (rst_mon_n && apb_edges_released >= 3);
     apb_transfer(1'b0, addr, '0, data, err, aborted);
     if (err || aborted) begin
       mismatch($sformatf("APB read of %h ended with error", addr));
@@ -445,7 +483,7 @@ module rtm_tb;
   endtask
 
   task automatic apb_expect(input logic [11:0] addr, input logic [31:0] expected, input string what);
-      logic [31:0] data;
+    logic [31:0] data;
     apb_read(addr, data);
     if (data !== expected) begin
       mismatch($sformatf("%s: register %h reads %h, expected %h", what, addr, data, expected));
@@ -453,7 +491,7 @@ module rtm_tb;
   endtask
 
   task automatic apb_expect_error(input bit write, input logic [11:0] addr, input logic [31:0] wdata);
-      logic [31:0] rdata;
+    logic [31:0] rdata;
     bit          err;
     bit          aborted;
     apb_transfer(write, addr, wdata, rdata, err, aborted);
@@ -469,12 +507,12 @@ module rtm_tb;
   // Configuration, kept equal in the model
   // ==========================================================================
   function automatic bit monitor_idle();
-      return bench.offer_q.size() == 0 && !have_current && trp_empty;
+    return bench.offer_q.size() == 0 && !have_current && trp_empty;
   endfunction
 
   task automatic set_policy(input int cls, input logic [1:0] fwd, input logic [2:0] prop,
                             input logic [1:0] mem, input logic [3:0] check);
-      policy_t p;
+    policy_t p;
     if (!monitor_idle()) begin
       mismatch("bench: policy changed while records are in flight");
     end
@@ -487,7 +525,7 @@ module rtm_tb;
   endtask
 
   task automatic set_tag_map(input logic [39:0] base, input logic [2:0] shift);
-      if (!monitor_idle()) begin
+    if (!monitor_idle()) begin
       mismatch("bench: tag map changed while records are in flight");
     end
     apb_write(RegTagBaseLo, base[31:0]);
@@ -547,7 +585,7 @@ module rtm_tb;
   // Waiting
   // ==========================================================================
   task automatic cycles(input int n);
-      repeat (n) @(posedge clk_mon);
+    repeat (n) @(posedge clk_mon);
   endtask
 
   // The core process keeps drained and idle_cycles; the watchdog reports a hang
@@ -565,7 +603,7 @@ module rtm_tb;
   // Bring-up and end-of-test checks
   // ==========================================================================
   task automatic power_on_reset();
-      rst_mon_n = 1'b0;
+    rst_mon_n = 1'b0;
     rst_fab_n = 1'b0;
     rst_apb_n = 1'b0;
     #40.3;
@@ -580,14 +618,29 @@ module rtm_tb;
   endtask
 
   task automatic init_registers();
-      for (int r = 0; r < NumRegs; r += 2) begin
+    for (int r = 0; r < NumRegs; r += 2) begin
       bench.push(bench.r_imm(r, 8'($urandom())), bench.r_imm(r + 1, 8'($urandom())));
     end
     wait_idle();
   endtask
 
+  // Queue-limit steps use the entry count that the design reports
+  task automatic read_config();
+    logic [31:0] value;
+    apb_read(RegConfig, value);
+    $display("CONFIG: %0d miss queue entries", value);
+    if (value < EntriesMin || value > EntriesMax) begin
+      mismatch($sformatf("CONFIG reads %0d miss queue entries, outside %0d to %0d", value, EntriesMin,
+                         EntriesMax));
+      value = (value < EntriesMin) ? EntriesMin : EntriesMax;
+    end
+    bench.entries = int'(value);
+    l2.id_limit   = int'(value);
+  endtask
+
   task automatic bring_up();
-      power_on_reset();
+    power_on_reset();
+    read_config();
     apb_expect(RegId, IdValue, "identification");
     standard_policies();
     clear_counters();
@@ -596,7 +649,7 @@ module rtm_tb;
 
   // Register tags (taint and user bits) go to memory, colors to traps
   task automatic dump_registers();
-      for (int r = 0; r < NumRegs; r += 2) begin
+    for (int r = 0; r < NumRegs; r += 2) begin
       bench.push(bench.r_store(r, bench.tag_byte(DumpTag, 0, r / 32, (r / 8) % 4, r % 8)),
            bench.r_store(r + 1, bench.tag_byte(DumpTag, 0, (r + 1) / 32, ((r + 1) / 8) % 4, (r + 1) % 8)));
     end
@@ -608,7 +661,7 @@ module rtm_tb;
 
   // Two new lines in every set that holds state push every dirty line out
   task automatic sweep_cache();
-      bit touched [256];
+    bit touched [256];
     int delay_min;
     int delay_max;
     foreach (touched[i]) touched[i] = 1'b0;
@@ -632,7 +685,7 @@ module rtm_tb;
 
   // Reported traps plus lost failures account for every predicted failure
   task automatic check_accounting();
-      logic [31:0] lost;
+    logic [31:0] lost;
     logic [31:0] dropped;
     logic [31:0] records;
     int          ifroom_forwarded;
@@ -667,7 +720,7 @@ module rtm_tb;
   endtask
 
   task automatic end_of_test();
-      wait_idle();
+    wait_idle();
     pack_mode = 0;
     cycles(4);
     set_tag_map(40'h0, 3'd2);
@@ -683,14 +736,14 @@ module rtm_tb;
   // ==========================================================================
 
   task automatic read_counter(input logic [11:0] addr, output int value);
-      logic [31:0] data;
+    logic [31:0] data;
     apb_read(addr, data);
     value = int'(data);
   endtask
 
   // Accept to trap for one failing record at an idle monitor
   task automatic probe_latency(input record_t r, input logic [1:0] slot, output int latency);
-      wait_idle();
+    wait_idle();
     pack_mode    = 0;
     bench.last_latency = -1;
     if (slot == 2'b10) begin
@@ -707,7 +760,7 @@ module rtm_tb;
   endtask
 
   task automatic hit_latency_figure();
-      logic [39:0] line;
+    logic [39:0] line;
     int          latency;
     int          worst;
     worst = 0;
@@ -734,7 +787,7 @@ module rtm_tb;
   endtask
 
   task automatic taint_registers();
-      bench.push(bench.r_imm(60, 8'h03), bench.r_imm(61, 8'h02));
+    bench.push(bench.r_imm(60, 8'h03), bench.r_imm(61, 8'h02));
     bench.push(bench.r_imm(62, 8'h52), bench.r_imm(63, 8'h53));
   endtask
 
@@ -742,7 +795,7 @@ module rtm_tb;
   // policies: forward policies, FIFO full and empty, drops, held records
   // ==========================================================================
   task automatic test_policies();
-      logic [31:0] status;
+    logic [31:0] status;
     logic [31:0] dropped;
     record_t     slots [2];
     int          stalls;
@@ -826,7 +879,7 @@ module rtm_tb;
   // deps: dependences in and across pairs, store forwarding (R1)
   // ==========================================================================
   task automatic test_deps();
-      logic [39:0] a;
+    logic [39:0] a;
     logic [39:0] b;
     logic [39:0] c;
     logic [39:0] first;
@@ -918,7 +971,11 @@ module rtm_tb;
   // misses: secondary misses, queue limits, dirty victims, parked readers (R2, R3, R4)
   // ==========================================================================
   task automatic test_misses();
-      logic [39:0] line;
+    logic [39:0] line;
+    logic [39:0] at [4];
+    int          registers [4];
+    int          order [4];
+    logic [31:0] status;
     logic [39:0] victim;
     logic [39:0] other;
     logic [39:0] target;
@@ -950,22 +1007,41 @@ module rtm_tb;
       mismatch("fifth record to a line with a full list was not squashed");
     end
 
-    // Ten distinct lines in flight: the queue fills
+    // A full queue: one miss per entry waits, the next miss is squashed and held
     misses0   = misses1;
     squashes0 = squashes1;
-    for (int i = 0; i < 10; i++) begin
+    l2.hold   = 1'b1;
+    for (int i = 0; i <= bench.entries; i++) begin
       line = bench.tag_byte(bench.new_tag(), 12 + i, i % 4);
       bench.preload_line(line[39:5], InitRandom);
       bench.push1(bench.r_load(8 + i, line, ClsLoadChk, 62));
+      if (i >= bench.entries - 1) begin
+        wait_drained();
+        cycles(30);
+        read_counter(RegMisses, misses1);
+        read_counter(RegSquashes, squashes1);
+        apb_read(RegStatus, status);
+        if (misses1 - misses0 != bench.entries) begin
+          mismatch($sformatf("%0d misses waiting with %0d entries allocated %0d", i + 1, bench.entries,
+                             misses1 - misses0));
+        end
+        if (squashes1 - squashes0 != i + 1 - bench.entries) begin
+          mismatch($sformatf("%0d misses waiting with %0d entries caused %0d squashes", i + 1, bench.entries,
+                             squashes1 - squashes0));
+        end
+        if (int'(status[13:10]) != bench.entries || l2.pending.size() != bench.entries) begin
+          mismatch($sformatf("%0d misses waiting: STATUS %h, %0d L2 reads, expected %0d busy entries", i + 1,
+                             status, l2.pending.size(), bench.entries));
+        end
+      end
     end
+    l2.hold = 1'b0;
     wait_idle();
     read_counter(RegMisses, misses1);
     read_counter(RegSquashes, squashes1);
-    if (misses1 - misses0 != 10) begin
-      mismatch($sformatf("ten missing lines allocated %0d entries", misses1 - misses0));
-    end
-    if (squashes1 - squashes0 < 1) begin
-      mismatch("no squash with ten misses in flight and eight entries");
+    if (misses1 - misses0 != bench.entries + 1 || squashes1 - squashes0 != 1) begin
+      mismatch($sformatf("%0d missing lines allocated %0d entries with %0d squashes, expected one squash",
+                         bench.entries + 1, misses1 - misses0, squashes1 - squashes0));
     end
 
     // Cold-line walks with one and two loads per pair
@@ -1025,29 +1101,81 @@ module rtm_tb;
     bench.push1(bench.r_check(36));
     wait_idle();
 
-    // Missing load, then a reader, a writer or a store of its rd 0 to 7 records later
-    for (int kind = 0; kind < 3; kind++) begin
-      for (int distance = 0; distance <= 7; distance++) begin
-        line   = bench.tag_byte(bench.new_tag(), 20 + distance, kind);
-        target = bench.tag_byte(bench.new_tag(), 30 + distance, (kind + 1) % 4);
-        bench.preload_line(line[39:5], InitRandom);
-        stream.delete();
-        stream.push_back(bench.r_load(40, line + 40'($urandom_range(31)), ClsLoadChk, 62));
-        for (int f = 0; f < distance; f++) begin
-          stream.push_back(bench.r_union(41 + f % 3, 60 + f % 4, 61));
+    // Missing load in either lane, then a reader, a writer or a store of its rd 0 to 7 records later
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int kind = 0; kind < 5; kind++) begin
+        for (int distance = 0; distance <= 7; distance++) begin
+          line   = bench.tag_byte(bench.new_tag(), 20 + distance, kind % 4);
+          target = bench.tag_byte(bench.new_tag(), 30 + distance, (kind + 1) % 4);
+          bench.preload_line(line[39:5], InitRandom);
+          at[0] = line + 40'($urandom_range(31));
+          for (int b = 0; b < 32; b++) begin
+            if (model.mem_read(line + 40'(b))[0] != model.regs[40][0]) begin
+              at[0] = line + 40'(b);
+            end
+          end
+          stream.delete();
+          if (lane == 1) begin
+            stream.push_back(bench.r_union(41, 60, 62));
+          end
+          stream.push_back(bench.r_load(40, at[0], ClsLoadChk, 62));
+          for (int f = 0; f < distance; f++) begin
+            stream.push_back(bench.r_union(41 + f % 3, 60 + f % 4, 61));
+          end
+          case (kind)
+            0:       stream.push_back(bench.r_union(44, 40, 61));
+            1:       stream.push_back(bench.r_imm(40, bench.tag_value($urandom_range(1))));
+            2:       stream.push_back(bench.r_store(40, target));
+            3:       stream.push_back(bench.rec(ClsCheck2, 44, 61, 40, '0, OpNone, 8'h00));
+            default: stream.push_back(bench.r_store(61, target, ClsStoreChk, 40));
+          endcase
+          stream.push_back(bench.r_check(40));
+          stream.push_back(bench.r_check(44));
+          stream.push_back(bench.r_load(45, target, ClsLoadChk, 63));
+          bench.push_stream(stream, 2);
         end
-        case (kind)
-          0:       stream.push_back(bench.r_union(44, 40, 61));
-          1:       stream.push_back(bench.r_imm(40, bench.tag_value($urandom_range(1))));
-          default: stream.push_back(bench.r_store(40, target));
-        endcase
-        stream.push_back(bench.r_check(40));
-        stream.push_back(bench.r_check(44));
-        stream.push_back(bench.r_load(45, target, ClsLoadChk, 63));
-        bench.push_stream(stream, 2);
+        wait_idle();
       end
-      wait_idle();
     end
+
+    // Every register as the destination of a missing load in each lane, read while it is pending
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int group = 0; group < NumRegs / 4; group++) begin
+        stream.delete();
+        order = '{0, 1, 2, 3};
+        order.shuffle();
+        for (int k = 0; k < 4; k++) begin
+          registers[k] = 4 * group + k;
+          line = bench.tag_byte(bench.new_tag(), 40 + k, k);
+          bench.preload_line(line[39:5], InitRandom);
+          l2.line_delay[line[39:5]] = 4 + 10 * order[k];
+
+          // A byte whose taint differs from the register's old tag
+          at[k] = line;
+          for (int b = 0; b < 32; b++) begin
+            if (model.mem_read(line + 40'(b))[0] != model.regs[registers[k]][0]) begin
+              at[k] = line + 40'(b);
+            end
+          end
+        end
+        if (pass == 1) begin
+          stream.push_back(bench.r_nop());
+        end
+        for (int k = 0; k < 4; k++) begin
+          stream.push_back(bench.r_load(registers[k], at[k]));
+        end
+        stream.push_back(bench.r_check(registers[0]));
+        stream.push_back(bench.rec(ClsCheck2, 0, registers[2], registers[1], '0, OpNone, 8'h00, 1'b0));
+        stream.push_back(bench.rec(ClsCopy, registers[0], registers[3], 0));
+        stream.push_back(bench.r_check(registers[2]));
+        stream.push_back(bench.r_check(registers[0]));
+        bench.push_stream(stream, 2);
+        wait_idle();
+        l2.line_delay.delete();
+      end
+    end
+    taint_registers();
+    wait_idle();
 
     // Dirty victim with stores to it 1 and 8 pairs after the miss, then eviction and reload (R4)
     for (int after = 1; after <= 8; after += 7) begin
@@ -1101,7 +1229,7 @@ module rtm_tb;
   // traps: causes, acknowledge timing, lost failures, latency
   // ==========================================================================
   task automatic test_traps();
-      logic [39:0] line;
+    logic [39:0] line;
     logic [3:0]  masks [5];
     int          lost0;
     int          lost1;
@@ -1195,7 +1323,7 @@ module rtm_tb;
   // apb: registers, errors, counters, policy table
   // ==========================================================================
   task automatic test_apb();
-      logic [31:0] value;
+    logic [31:0] value;
     logic [31:0] values [64];
     logic [39:0] line;
     logic [39:0] victim;
@@ -1203,7 +1331,7 @@ module rtm_tb;
 
     // Reset values
     apb_expect(RegId, IdValue, "ID");
-    apb_expect(RegConfig, 32'(MissEntries), "CONFIG");
+    apb_expect(RegConfig, 32'(bench.entries), "CONFIG");
     apb_expect(RegTagBaseLo, 32'h0, "TAG_BASE_LO reset");
     apb_expect(RegTagBaseHi, 32'h0, "TAG_BASE_HI reset");
     apb_expect(RegTagShift, 32'h2, "TAG_SHIFT reset");
@@ -1253,7 +1381,7 @@ module rtm_tb;
       apb_expect_error(1'b1, unmapped[i], $urandom());
     end
     apb_expect(RegId, IdValue, "ID after a refused write");
-    apb_expect(RegConfig, 32'(MissEntries), "CONFIG after a refused write");
+    apb_expect(RegConfig, 32'(bench.entries), "CONFIG after a refused write");
     apb_expect(RegTagShift, 32'h5, "TAG_SHIFT after refused writes");
 
     // Monitor traffic under a moved tag map
@@ -1337,7 +1465,7 @@ module rtm_tb;
                                 input logic [31:0] wdata, input real offset_ns, input real width_ns,
                                 output bit err, output bit aborted, output real done_ns,
                                 output real reset_ns);
-      logic [31:0] rdata;
+    logic [31:0] rdata;
     fork
       begin
         apb_transfer(write, addr, wdata, rdata, err, aborted);
@@ -1362,7 +1490,7 @@ module rtm_tb;
 
   // Background records that the model checks while a reset hits elsewhere
   task automatic background_traffic(input int pairs, input logic [39:0] lines [$]);
-      for (int i = 0; i < pairs; i++) begin
+    for (int i = 0; i < pairs; i++) begin
       bench.push(bench.random_record(lines, 16), bench.random_record(lines, 16), 2'($urandom_range(3, 1)),
            ($urandom_range(3) == 0) ? $urandom_range(6) : 0);
     end
@@ -1370,7 +1498,7 @@ module rtm_tb;
 
   // After a monitor reset: configuration and registers again
   task automatic restore_after_monitor_reset();
-      wait_idle();
+    wait_idle();
     standard_policies();
     clear_counters();
     init_registers();
@@ -1381,7 +1509,7 @@ module rtm_tb;
   // reset_mon: monitor reset alone, in mid-traffic
   // ==========================================================================
   task automatic test_reset_mon();
-      logic [39:0] lines [$];
+    logic [39:0] lines [$];
     logic [39:0] line;
     bit          err;
     bit          aborted;
@@ -1489,6 +1617,27 @@ module rtm_tb;
       #0.1;
       rst_mon_n = 1'b1;
     end
+    // In scan mode the reset port drives the synchronizer output directly
+    wait_idle();
+    scan_mode = 1'b1;
+    @(posedge clk_mon);
+    #0.2;
+    rst_mon_n = 1'b0;
+    #0.1;
+    if (trc_ready || !trp_empty) begin
+      mismatch("monitor reset in scan mode did not act at once");
+    end
+    cycles(3);
+    #0.2;
+    rst_mon_n = 1'b1;
+    @(posedge clk_mon);
+    #0.1;
+    if (!trc_ready) begin
+      mismatch("trc_ready low after the first clk_mon edge after a monitor reset in scan mode");
+    end
+    cycles(4);
+    scan_mode = 1'b0;
+
     restore_after_monitor_reset();
     background_traffic(80, lines);
   endtask
@@ -1497,7 +1646,7 @@ module rtm_tb;
   // reset_apb: APB reset alone, at each handshake phase
   // ==========================================================================
   task automatic test_reset_apb();
-      logic [39:0] lines [$];
+    logic [39:0] lines [$];
     bit          err;
     bit          aborted;
     real         done_ns;
@@ -1545,6 +1694,20 @@ module rtm_tb;
       apb_expect(RegId, IdValue, "ID in the first access after an APB reset");
     end
     wait_idle();
+
+    // Short APB reset at 1 ns steps through a read, then a read of another register at once
+    apb_write(RegPolicy + 12'(4 * 60), 32'h0000_05A5);
+    for (int step = 0; step < 30; step++) begin
+      apb_with_reset(1, 1'b0, RegPolicy + 12'(4 * 60), 32'h0, 0.2 + 1.0 * step, 0.6 + 0.1 * (step % 4),
+                     err, aborted, done_ns, reset_ns);
+      apb_transfer(1'b0, (step % 2 == 0) ? RegId : RegTagShift, 32'h0, value, err, aborted);
+      if (err || aborted || value !== ((step % 2 == 0) ? IdValue : 32'h2)) begin
+        mismatch($sformatf("first access after a short APB reset %0.1f ns into a read: data %h, error %0d",
+                           0.2 + 1.0 * step, value, err));
+      end
+    end
+    apb_expect(RegPolicy + 12'(4 * 60), 32'h0000_05A5, "POLICY[60] after reads cut by APB resets");
+    apb_write(RegPolicy + 12'(4 * 60), 32'h0);
     apb_write(RegPolicy + 12'(4 * 61), 32'h0);
     apb_write(RegPolicy + 12'(4 * 62), 32'h0);
   endtask
@@ -1553,7 +1716,7 @@ module rtm_tb;
   // reset_fab: fabric reset alone
   // ==========================================================================
   task automatic test_reset_fab();
-      logic [39:0] lines [$];
+    logic [39:0] lines [$];
     int          zero0;
 
     taint_registers();
@@ -1712,7 +1875,7 @@ module rtm_tb;
   // random: random mixes checked by the model
   // ==========================================================================
   task automatic test_random();
-      logic [39:0] lines [$];
+    logic [39:0] lines [$];
     logic [39:0] base;
     logic [2:0]  shift;
     logic [39:0] line;
@@ -1782,10 +1945,371 @@ module rtm_tb;
   endtask
 
   // ==========================================================================
+  // Bursts of stores to distinct words of one bank
+  // ==========================================================================
+  task automatic review_store_bursts();
+    logic [39:0] words [8];
+    logic [39:0] other;
+    int          tags [2];
+    record_t     filler;
+
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int pattern = 0; pattern < 9; pattern++) begin
+        tags[0] = bench.new_tag();
+        tags[1] = bench.new_tag();
+        for (int k = 0; k < 8; k++) begin
+          words[k] = bench.tag_byte(tags[k / 4], 56 + k / 4, bank, k % 4, $urandom_range(7));
+        end
+        other = bench.tag_byte(bench.new_tag(), 60, bank);
+        bench.preload_line(words[0][39:5], InitSet);
+        bench.preload_line(words[5][39:5], InitSet);
+        bench.preload_line(other[39:5], InitSet);
+        bench.push(bench.r_load(40, words[0]), bench.r_load(41, words[5]));
+        bench.push1(bench.r_load(42, other));
+        wait_idle();
+
+        // Stores back to back, between loads to the same bank, or between records without a lookup
+        if (pattern < 3) begin
+          for (int k = 0; k < 8; k++) begin
+            case (pattern)
+              0:       filler = bench.r_store(60 + (k + 1) % 4, words[(k + 4) % 8]);
+              1:       filler = bench.r_load(43 + k % 3, other + 40'($urandom_range(31)), ClsLoadChk, 63);
+              default: filler = bench.r_union(43 + k % 3, 61, 62);
+            endcase
+            bench.push(bench.r_store(60 + k % 4, words[k]), filler);
+          end
+        end
+
+        // One store every 2 to 7 pairs, with a lookup to the bank in every pair, so nothing drains
+        // until the starvation hold makes an idle cycle
+        else begin
+          for (int k = 0; k < 8; k++) begin
+            bench.push(bench.r_store(60 + k % 4, words[k]), bench.r_union(43, 61, 62));
+            for (int f = 0; f < pattern - 2; f++) begin
+              bench.push(bench.r_load(44 + f % 2, other + 40'($urandom_range(31)), ClsLoadChk, 63),
+                         bench.r_union(43, 62, 61));
+            end
+          end
+        end
+        for (int k = 0; k < 8; k += 2) begin
+          bench.push(bench.r_load(46, words[k], ClsLoadChk, 62), bench.r_load(47, words[k + 1], ClsLoadChk, 62));
+          bench.push(bench.r_check(46), bench.r_check(47));
+        end
+        wait_idle();
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Victim with a buffered store under a stream of lookups to its bank
+  // ==========================================================================
+  task automatic review_blocked_readout();
+    logic [39:0] stored;
+    logic [39:0] recent;
+    logic [39:0] fresh;
+    logic [39:0] resident [4];
+    logic [31:0] miss_pc;
+    longint      delay;
+
+    l2.delay_min = 2;
+    l2.delay_max = 2;
+    for (int bank = 0; bank < 4; bank += 3) begin
+      stored = bench.tag_byte(bench.new_tag(), 54, bank);
+      recent = bench.tag_byte(bench.new_tag(), 54, bank);
+      fresh  = bench.tag_byte(bench.new_tag(), 54, bank);
+      bench.preload_line(stored[39:5], InitSet);
+      bench.preload_line(recent[39:5], InitSet);
+      bench.preload_line(fresh[39:5], InitRandom);
+      bench.push(bench.r_load(40, stored), bench.r_load(41, recent));
+      for (int k = 0; k < 4; k++) begin
+        resident[k] = bench.tag_byte(bench.new_tag(), 55 + k, bank);
+        bench.preload_line(resident[k][39:5], InitRandom);
+        bench.push1(bench.r_load(42, resident[k]));
+      end
+      wait_idle();
+
+      // The store hits one way, the load makes the other way recent, the miss takes the stored way
+      bench.push(bench.r_store(60, stored + 5), bench.r_load(41, recent + 1));
+      miss_pc = 32'h0001_0000 + 32'((bench.pc_count + 1) << 2);
+      bench.push(bench.r_load(43, fresh, ClsLoadChk, 63), bench.r_union(44, 60, 61));
+      for (int i = 0; i < 150; i++) begin
+        bench.push(bench.r_load(45 + i % 3, resident[i % 4] + 40'($urandom_range(31)), ClsLoadChk, 62),
+                   bench.r_union(48 + i % 3, 61, 62));
+      end
+      wait_idle();
+      if (!l2.wb_cycle.exists(stored[39:5])) begin
+        mismatch($sformatf("victim line %h with a buffered store was never written back", stored[39:5]));
+      end else begin
+        delay = l2.wb_cycle[stored[39:5]] - bench.track[miss_pc].accept_cycle;
+        $display("blocked readout, bank %0d: write-back %0d cycles after the miss was accepted", bank, delay);
+        if (delay > BlockedReadoutLimit) begin
+          mismatch($sformatf("write-back of victim line %h left %0d cycles after the miss", stored[39:5], delay));
+        end
+      end
+    end
+    l2.delay_min = 20;
+    l2.delay_max = 20;
+  endtask
+
+  // ==========================================================================
+  // Store to the victim way 1 to 4 cycles after the miss that takes it
+  // ==========================================================================
+
+  // A store's own lookup makes its way recent, so a store one cycle behind the miss reaches the
+  // victim way only when the other way is reserved by an earlier miss.
+  task automatic review_victim_store();
+    logic [39:0] stored;
+    logic [39:0] recent;
+    logic [39:0] fresh;
+    logic [39:0] blocker;
+    logic [39:0] target;
+    int          bank;
+
+    for (int reserve = 0; reserve < 2; reserve++) begin
+      for (int distance = 2 - reserve; distance <= 4; distance++) begin
+        for (int lane = 0; lane < 2; lane++) begin
+          bank    = (2 * distance + lane + reserve) % 4;
+          stored  = bench.tag_byte(bench.new_tag(), 50 + lane, bank);
+          recent  = bench.tag_byte(bench.new_tag(), 50 + lane, bank);
+          fresh   = bench.tag_byte(bench.new_tag(), 50 + lane, bank);
+          blocker = bench.tag_byte(bench.new_tag(), 50 + lane, bank);
+          bench.preload_line(stored[39:5], InitSet);
+          bench.preload_line(recent[39:5], InitSet);
+          bench.preload_line(fresh[39:5], InitRandom);
+          bench.preload_line(blocker[39:5], InitRandom);
+          bench.push1(bench.r_load(40, stored));
+          wait_idle();
+          bench.push1(bench.r_load(41, recent));
+          wait_idle();
+
+          // A byte whose taint the store sets
+          target = stored + 40'($urandom_range(31));
+          for (int b = 0; b < 32 && model.mem_read(target)[0]; b++) begin
+            target = stored + 40'(b);
+          end
+
+          // The blocker's miss reserves the recent line's way until long after the store
+          if (reserve == 1) begin
+            bench.push1(bench.r_load(42, stored + 1));
+            wait_idle();
+            l2.line_delay[blocker[39:5]] = 40;
+            bench.push(bench.r_load(39, blocker), bench.r_union(44, 62, 61));
+          end
+
+          // Distance 1 in lane 1 comes from a split pair
+          if (distance == 1 && lane == 1) begin
+            bench.push(bench.r_load(43, fresh, ClsLoadChk, 63), bench.r_store(60, target));
+          end else begin
+            bench.push(bench.r_load(43, fresh, ClsLoadChk, 63), bench.r_union(44, 61, 62));
+            for (int p = 1; p < distance; p++) begin
+              bench.push(bench.r_union(45, 61, 62), bench.r_union(46, 62, 61));
+            end
+            if (lane == 0) begin
+              bench.push(bench.r_store(60, target), bench.r_union(47, 61, 62));
+            end else begin
+              bench.push(bench.r_union(47, 61, 62), bench.r_store(60, target));
+            end
+          end
+          bench.push(bench.r_union(48, 43, 39), bench.r_check(48));
+          wait_idle();
+          l2.line_delay.delete();
+          bench.push(bench.r_load(49, target, ClsLoadChk, 62), bench.r_check(49));
+          wait_idle();
+        end
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Lookup of a line around its fill, under a stream of hits to its bank
+  // ==========================================================================
+
+  // With a spacing of 3, every third pair has no lookup, so the fill takes single idle cycles and
+  // one position puts the lookup in the cycle just before the fill's last write.
+  task automatic review_fill_edge(input int spacing);
+    logic [39:0] line;
+    logic [39:0] resident [4];
+    int          misses0;
+    int          misses1;
+    int          squashes0;
+    int          squashes1;
+    int          reads0;
+    int          first_clean;
+    int          last_squash;
+    int          bank;
+
+    bank = 2 - spacing / 3;
+    for (int k = 0; k < 4; k++) begin
+      resident[k] = bench.tag_byte(bench.new_tag(), 59 + k, bank);
+      bench.preload_line(resident[k][39:5], InitRandom);
+      bench.push1(bench.r_load(42, resident[k]));
+    end
+    wait_idle();
+    l2.delay_min = 4;
+    l2.delay_max = 4;
+    last_squash  = -1;
+    first_clean  = -1;
+    for (int position = 0; position < FillEdgeSweep; position++) begin
+      line = bench.tag_byte(bench.new_tag(), 10 + position, bank);
+      bench.preload_line(line[39:5], InitRandom);
+      read_counter(RegMisses, misses0);
+      read_counter(RegSquashes, squashes0);
+      reads0 = l2.reads;
+      bench.push(bench.r_load(30, line, ClsLoadChk, 62), bench.r_union(31, 61, 62));
+      for (int i = 0; i < position + 16; i++) begin
+        if (i == position) begin
+          bench.push(bench.r_load(32, line + 40'($urandom_range(31)), ClsLoadChk, 63),
+                     bench.r_union(33, 32, 61));
+        end else if (spacing > 0 && i % spacing == spacing - 1) begin
+          bench.push(bench.r_union(34, 61, 62), bench.r_check(33));
+        end else begin
+          bench.push(bench.r_load(35 + i % 3, resident[i % 4] + 40'($urandom_range(31)), ClsLoadChk, 62),
+                     bench.r_union(38 + i % 3, 61, 62));
+        end
+      end
+      wait_idle();
+      read_counter(RegMisses, misses1);
+      read_counter(RegSquashes, squashes1);
+      if (misses1 - misses0 != 1 || l2.reads - reads0 != 1) begin
+        mismatch($sformatf("lookup %0d pairs behind a miss: %0d entries allocated, %0d L2 reads for one line",
+                           position, misses1 - misses0, l2.reads - reads0));
+      end
+      if (squashes1 != squashes0) begin
+        last_squash = position;
+      end else if (last_squash == position - 1 && first_clean < 0) begin
+        first_clean = position;
+      end
+    end
+    $display("fill edge, spacing %0d: first hit %0d pairs behind the miss, after a squashed lookup", spacing,
+             first_clean);
+    if (first_clean < 0) begin
+      mismatch("fill edge sweep did not cross from a squashed lookup to a hit");
+    end
+    l2.delay_min = 20;
+    l2.delay_max = 20;
+  endtask
+
+  // ==========================================================================
+  // Record with sources pending under two entries, and its younger neighbours
+  // ==========================================================================
+  task automatic review_two_entries();
+    logic [39:0] first;
+    logic [39:0] second;
+    logic [39:0] resident;
+    record_t     stream [$];
+    record_t     younger [$];
+    int          gap;
+
+    resident = bench.tag_byte(bench.new_tag(), 63, 3);
+    bench.preload_line(resident[39:5], InitRandom);
+    bench.push1(bench.r_load(50, resident));
+    wait_idle();
+    for (int v = 0; v < 24; v++) begin
+      first  = bench.tag_byte(bench.new_tag(), 20 + v % 8, 0);
+      second = bench.tag_byte(bench.new_tag(), 20 + v % 8, 1);
+      bench.preload_line(first[39:5], InitRandom);
+      bench.preload_line(second[39:5], InitRandom);
+
+      // Responses in either order or together
+      l2.line_delay[first[39:5]]  = (v % 3 == 0) ? 4 : 16;
+      l2.line_delay[second[39:5]] = (v % 3 == 1) ? 4 : 16;
+
+      stream.delete();
+      gap = v % 4;
+      stream.push_back(bench.r_load(1, first + 40'($urandom_range(31))));
+      for (int f = 0; f < gap / 2; f++) begin
+        stream.push_back(bench.r_union(51, 60, 61));
+      end
+      stream.push_back(bench.r_load(2, second + 40'($urandom_range(31))));
+      for (int f = 0; f < gap % 2; f++) begin
+        stream.push_back(bench.r_union(52, 61, 62));
+      end
+
+      // The record: reads both, or reads one and writes the other
+      case (v % 4)
+        0:       stream.push_back(bench.r_union(3, 1, 2));
+        1:       stream.push_back(bench.rec(ClsCheck2, 3, 2, 1, '0, OpTaint, 8'h00));
+        2:       stream.push_back(bench.rec(ClsCopy, 2, 1, 0, '0, OpColor, 8'($urandom())));
+        default: stream.push_back(bench.rec(ClsHeld, 3, 1, 2));
+      endcase
+
+      // Younger readers and writers of both sources and of its destination
+      younger.delete();
+      younger.push_back(bench.r_check(1));
+      younger.push_back(bench.r_imm(1, bench.tag_value($urandom_range(1))));
+      younger.push_back(bench.r_union(4, 3, 60));
+      younger.push_back(bench.r_imm(3, bench.tag_value($urandom_range(1))));
+      younger.push_back(bench.r_load(2, resident + 40'($urandom_range(31))));
+      younger.push_back(bench.r_store(1, resident + 40'($urandom_range(31))));
+      younger.push_back(bench.r_union(5, 2, 1, OpDeclassify));
+      younger.push_back(bench.rec(ClsHeld, 6, 2, 3));
+      younger.push_back(bench.rec(ClsAll, 7, 1, 60, second + 40'($urandom_range(31)), OpNone, 8'h00));
+      younger.push_back(bench.r_load(8, first + 40'($urandom_range(31)), ClsLoadChk, 2));
+      younger.shuffle();
+      foreach (younger[y]) begin
+        stream.push_back(younger[y]);
+      end
+      for (int c = 1; c <= 8; c++) begin
+        stream.push_back(bench.r_check(c));
+      end
+      bench.push_stream(stream, 2);
+      wait_idle();
+      l2.line_delay.delete();
+    end
+  endtask
+
+  // ==========================================================================
+  // Victim choice: the least recently used way of a full set
+  // ==========================================================================
+  task automatic review_victim_choice();
+    logic [39:0] first;
+    logic [39:0] second;
+    logic [39:0] third;
+    logic [39:0] kept;
+    logic [39:0] evicted;
+    int          misses0;
+    int          misses1;
+    int          misses2;
+
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int touch = 0; touch < 2; touch++) begin
+        first  = bench.tag_byte(bench.new_tag(), 48 + touch, bank);
+        second = bench.tag_byte(bench.new_tag(), 48 + touch, bank);
+        third  = bench.tag_byte(bench.new_tag(), 48 + touch, bank);
+        bench.push1(bench.r_load(40, first));
+        wait_idle();
+        bench.push1(bench.r_load(41, second));
+        wait_idle();
+
+        // A hit on the older line makes the newer one least recently used
+        if (touch == 1) begin
+          bench.push1(bench.r_load(42, first + 1));
+          wait_idle();
+        end
+        kept    = (touch == 1) ? first : second;
+        evicted = (touch == 1) ? second : first;
+        bench.push1(bench.r_load(43, third));
+        wait_idle();
+        read_counter(RegMisses, misses0);
+        bench.push1(bench.r_load(44, kept + 2));
+        wait_idle();
+        read_counter(RegMisses, misses1);
+        bench.push1(bench.r_load(45, evicted + 3));
+        wait_idle();
+        read_counter(RegMisses, misses2);
+        if (misses1 != misses0 || misses2 != misses1 + 1) begin
+          mismatch($sformatf("victim choice in bank %0d: the recent line missed %0d times, the least recent %0d",
+                             bank, misses1 - misses0, misses2 - misses1));
+        end
+      end
+    end
+  endtask
+
+  // ==========================================================================
   // review: directed cases of the design review table
   // ==========================================================================
   task automatic test_review();
-      logic [39:0] a;
+    logic [39:0] a;
     logic [39:0] line;
     logic [39:0] lines [$];
     bit          err;
@@ -1869,6 +2393,14 @@ module rtm_tb;
       wait_idle();
     end
 
+    review_victim_choice();
+    review_store_bursts();
+    review_blocked_readout();
+    review_victim_store();
+    review_fill_edge(0);
+    review_fill_edge(3);
+    review_two_entries();
+
     // Short monitor reset while an APB access waits
     errors_seen = 0;
     for (int phase = 1; phase <= 3; phase++) begin
@@ -1900,6 +2432,7 @@ module rtm_tb;
 
     if (test_name == "apb") begin
       power_on_reset();
+      read_config();
     end else begin
       bring_up();
     end
