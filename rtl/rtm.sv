@@ -5,7 +5,7 @@
 module rtm
   import rtm_pkg::*;
 #(
-  parameter int MQ_ENTRIES = 8
+  parameter int MQ_ENTRIES = 4
 ) (
   input  logic                 clk_mon,
   input  logic                 clk_fab,
@@ -128,6 +128,9 @@ module rtm
   logic [3:0]                   bk_hit;
   logic [3:0]                   bk_way;
   logic [3:0][63:0]             bk_word;
+  logic [1:0]                   bank_stage_valid;
+  logic                         bank_stage_token;
+  uop_t [1:0]                   bank_stage_uop;
   logic [1:0]                   ret_valid;
   uop_t [1:0]                   ret_uop;
   logic                         ret_token;
@@ -178,6 +181,7 @@ module rtm
   logic                         squash_q;
   seq_t                         squash_seq;
   logic [MQ_ENTRIES-1:0]        squash_hold_mask;
+  logic [MQ_ENTRIES-1:0]        squash_hold_busy;
   logic                         replay_bubble;
   logic [MQ_ENTRIES-1:0]        mq_retire;
   logic [MQ_ENTRIES-1:0]        mq_busy;
@@ -192,10 +196,13 @@ module rtm
   logic [1:0]                   park_valid;
   logic [1:0][EntryIdWidth-1:0] park_entry;
   parked_t [1:0]                park_rec;
+  logic [1:0][MQ_ENTRIES-1:0]   park_after;
   logic [MQ_ENTRIES-1:0]        mq_woken;
   logic [MQ_ENTRIES-1:0][2:0]   mq_count;
   logic [MQ_ENTRIES-1:0][34:0]  mq_line;
   logic [MQ_ENTRIES-1:0]        mq_victim_way;
+  logic [MQ_ENTRIES-1:0][MQ_ENTRIES-1:0] mq_older;
+  logic [MQ_ENTRIES-1:0]        mq_replayed;
   logic [1:0]                   rp_valid;
   parked_t [1:0]                rp_rec;
   logic [1:0][63:0]             rp_word;
@@ -312,7 +319,7 @@ module rtm
     .squash_hold_mask (squash_hold_mask),
     .replay_bubble    (replay_bubble),
     .mq_retire        (mq_retire),
-    .mq_busy          (mq_busy),
+    .mq_busy          (squash_hold_busy),
     .sb_count         (sb_count),
     .bank_need_idle   (bank_need_idle),
     .dec_valid        (dec_valid),
@@ -324,35 +331,40 @@ module rtm
   // Crossbar and cache banks
   // ==========================================================================
   rtm_xbar u_xbar (
-    .clk       (clk_mon),
-    .rst_n     (rst_mon_sync_n),
-    .scan_en   (scan_en),
-    .dec_valid (dec_valid),
-    .dec_uop   (dec_uop),
-    .dec_token (dec_token),
-    .squash_q  (squash_q),
-    .lk_valid  (lk_valid),
-    .lk_addr   (lk_addr),
-    .bk_valid  (bk_valid),
-    .bk_hit    (bk_hit),
-    .bk_way    (bk_way),
-    .bk_word   (bk_word),
-    .ret_valid (ret_valid),
-    .ret_uop   (ret_uop),
-    .ret_token (ret_token),
-    .ret_hit   (ret_hit),
-    .ret_way   (ret_way),
-    .ret_word  (ret_word),
-    .eo_valid  (eo_valid),
-    .eo_addr   (eo_addr),
-    .eo_way    (eo_way),
-    .eo_data   (eo_data),
-    .st_valid  (st_valid),
-    .st_set    (st_set),
-    .st_word   (st_word),
-    .st_way    (st_way),
-    .st_tag    (st_tag),
-    .st_data   (st_data)
+    .clk              (clk_mon),
+    .rst_n            (rst_mon_sync_n),
+    .scan_en          (scan_en),
+    .dec_valid        (dec_valid),
+    .dec_uop          (dec_uop),
+    .dec_token        (dec_token),
+    .squash_q         (squash_q),
+    .lk_valid         (lk_valid),
+    .lk_addr          (lk_addr),
+    .bk_valid         (bk_valid),
+    .bk_hit           (bk_hit),
+    .bk_way           (bk_way),
+    .bk_word          (bk_word),
+    .bank_stage_valid (bank_stage_valid),
+    .bank_stage_token (bank_stage_token),
+    .bank_stage_uop   (bank_stage_uop),
+    .rp_rec           (rp_rec),
+    .rp_word          (rp_word),
+    .ret_valid        (ret_valid),
+    .ret_uop          (ret_uop),
+    .ret_token        (ret_token),
+    .ret_hit          (ret_hit),
+    .ret_way          (ret_way),
+    .ret_word         (ret_word),
+    .eo_valid         (eo_valid),
+    .eo_addr          (eo_addr),
+    .eo_way           (eo_way),
+    .eo_data          (eo_data),
+    .st_valid         (st_valid),
+    .st_set           (st_set),
+    .st_word          (st_word),
+    .st_way           (st_way),
+    .st_tag           (st_tag),
+    .st_data          (st_data)
   );
 
   for (genvar b = 0; b < NumBanks; b++) begin : g_bank
@@ -406,6 +418,9 @@ module rtm
     .clk                (clk_mon),
     .rst_n              (rst_mon_sync_n),
     .scan_en            (scan_en),
+    .bank_stage_valid   (bank_stage_valid),
+    .bank_stage_token   (bank_stage_token),
+    .bank_stage_uop     (bank_stage_uop),
     .ret_valid          (ret_valid),
     .ret_uop            (ret_uop),
     .ret_token          (ret_token),
@@ -423,6 +438,7 @@ module rtm
     .squash_q           (squash_q),
     .squash_seq         (squash_seq),
     .squash_hold_mask   (squash_hold_mask),
+    .squash_hold_busy   (squash_hold_busy),
     .exec_left          (exec_left),
     .exec_left_seq      (exec_left_seq),
     .tr_valid           (tr_valid),
@@ -435,6 +451,8 @@ module rtm
     .mq_count           (mq_count),
     .mq_line            (mq_line),
     .mq_victim_way      (mq_victim_way),
+    .mq_older           (mq_older),
+    .mq_replayed        (mq_replayed),
     .alloc_valid        (alloc_valid),
     .alloc_entry        (alloc_entry),
     .alloc_line         (alloc_line),
@@ -444,9 +462,9 @@ module rtm
     .park_valid         (park_valid),
     .park_entry         (park_entry),
     .park_rec           (park_rec),
+    .park_after         (park_after),
     .rp_valid           (rp_valid),
     .rp_rec             (rp_rec),
-    .rp_word            (rp_word),
     .rp_last            (rp_last),
     .rp_entry           (rp_entry),
     .rp_take            (rp_take),
@@ -495,11 +513,14 @@ module rtm
     .park_valid           (park_valid),
     .park_entry           (park_entry),
     .park_rec             (park_rec),
+    .park_after           (park_after),
     .mq_busy              (mq_busy),
     .mq_woken             (mq_woken),
     .mq_count             (mq_count),
     .mq_line              (mq_line),
     .mq_victim_way        (mq_victim_way),
+    .mq_older             (mq_older),
+    .mq_replayed          (mq_replayed),
     .replay_bubble        (replay_bubble),
     .rp_valid             (rp_valid),
     .rp_rec               (rp_rec),

@@ -20,6 +20,7 @@ module rtm_mq
   input  logic [1:0]                          park_valid,
   input  logic [1:0][EntryIdWidth-1:0]        park_entry,
   input  parked_t [1:0]                       park_rec,
+  input  logic [1:0][MQ_ENTRIES-1:0]          park_after,
 
   // Entry state to execute
   output logic [MQ_ENTRIES-1:0]               mq_busy,
@@ -27,6 +28,8 @@ module rtm_mq
   output logic [MQ_ENTRIES-1:0][2:0]          mq_count,
   output logic [MQ_ENTRIES-1:0][34:0]         mq_line,
   output logic [MQ_ENTRIES-1:0]               mq_victim_way,
+  output logic [MQ_ENTRIES-1:0][MQ_ENTRIES-1:0] mq_older,
+  output logic [MQ_ENTRIES-1:0]               mq_replayed,
 
   // Replay
   output logic                                replay_bubble,
@@ -160,23 +163,62 @@ module rtm_mq
   logic [2:0]             age             [Entries];
   logic [1:0]             post_count      [Entries];
   entry_vec_t             allocated_before          [Entries];
+  entry_vec_t             after                     [Entries];
+  entry_vec_t             older                     [Entries];
+  logic [2:0]             list_count                [Entries];
 
+  // Allocation, parks and replayed stores, registered at execute's edge and
+  // applied one edge later
+  logic                   alloc_q_valid;
+  entry_vec_t             alloc_q_vec;
+  entry_vec_t             apply_vec;
+  logic                   alloc_q_way;
+  logic                   alloc_q_victim_valid;
+  logic [1:0]             park_q_valid;
+  logic [1:0][EntryIdWidth-1:0] park_q_entry;
+  logic [1:0][Entries-1:0] park_q_vec;
+  logic [1:0][Entries-1:0] park_q_after;
+  parked_t [1:0]          park_q_rec;
+  logic [1:0]             merge_valid;
+  logic [1:0][1:0]        merge_word;
+  logic [1:0][63:0]       merge_data;
+  entry_vec_t             merge_entry;
+  entry_vec_t             merge_vec;
+
+  entry_vec_t allocated;
   entry_vec_t busy;
   entry_vec_t waiting;
+  entry_vec_t settled;
   entry_vec_t woken;
+  entry_vec_t blocked;
   entry_vec_t filling;
   entry_vec_t parked_entries;
 
+  // Allocations and parks reach the entry registers one edge after execute
+  // decides them; until then the pending copies are added in here.
   always_comb begin
     for (int e = 0; e < Entries; e++) begin
-      busy[e]           = state[e] != StateFree;
-      waiting[e]        = state[e] == StateWait;
+      allocated[e] = state[e] != StateFree;
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < Entries; e++) begin
+      busy[e]           = allocated[e] || apply_vec[e];
+      waiting[e]        = state[e] == StateWait || apply_vec[e];
+      settled[e]        = state[e] == StateWait;
       woken[e]          = state[e] == StateWoken;
       filling[e]        = state[e] == StateFill && !fill_started[e];
-      parked_entries[e] = state[e] == StateWait || state[e] == StateWoken || state[e] == StateReplay;
-      mq_count[e]       = count[e];
+      parked_entries[e] = waiting[e] || state[e] == StateWoken || state[e] == StateReplay;
+      list_count[e]     = count[e] + (park_q_vec[0][e] ? 3'd1 : 3'd0) + (park_q_vec[1][e] ? 3'd1 : 3'd0);
+      older[e]          = apply_vec[e] ? allocated : allocated_before[e] & ~apply_vec;
+      blocked[e]        = (after[e] | (park_q_vec[0][e] ? park_q_after[0] : '0)
+                           | (park_q_vec[1][e] ? park_q_after[1] : '0)) != '0;
+      mq_count[e]       = list_count[e];
       mq_line[e]        = line[e];
       mq_victim_way[e]  = victim_way[e];
+      mq_older[e]       = older[e];
+      mq_replayed[e]    = state[e] == StateFill || state[e] == StatePost;
     end
   end
 
@@ -184,10 +226,10 @@ module rtm_mq
   assign mq_woken = busy & ~waiting;
 
   // Oldest of a set of entries, by allocation order
-  function automatic entry_vec_t oldest(input entry_vec_t v, input entry_vec_t older [Entries]);
+  function automatic entry_vec_t oldest(input entry_vec_t v, input entry_vec_t earlier [Entries]);
     entry_vec_t first;
     for (int e = 0; e < Entries; e++) begin
-      first[e] = v[e] && (v & older[e]) == '0;
+      first[e] = v[e] && (v & earlier[e]) == '0;
     end
     return first;
   endfunction
@@ -211,12 +253,13 @@ module rtm_mq
     entry_vec_t fill_ready;
     entry_vec_t fill_owner_vec;
 
-    // Readout waits 8 cycles after allocation for stores in flight to reach the buffer
+    // Readout waits 8 cycles after allocation for stores in flight to reach the
+    // buffer; the age counts from the edge after allocation.
     always_comb begin
       for (int e = 0; e < Entries; e++) begin
-        readout_ready[e] = waiting[e] && readout_pending[e] && !readout_started[e]
-                           && age[e] == 3'd7 && line[e][1:0] == 2'(b);
-        fill_ready[e]    = filling[e] && line[e][1:0] == 2'(b);
+        readout_ready[e] = settled[e] && readout_pending[e] && !readout_started[e]
+                           && age[e] == 3'd6 && line[e][1:0] == 2'(b);
+        fill_ready[e]    = filling[e] && !merge_vec[e] && line[e][1:0] == 2'(b);
       end
     end
 
@@ -301,11 +344,11 @@ module rtm_mq
 
   always_comb begin
     for (int e = 0; e < Entries; e++) begin
-      request_wanted[e] = waiting[e] && !read_sent[e];
+      request_wanted[e] = settled[e] && !read_sent[e];
     end
   end
 
-  assign request_head   = oldest(request_wanted, allocated_before);
+  assign request_head   = oldest(request_wanted, older);
   assign head           = entry_encode(request_head);
   assign head_index     = entry_index(request_head);
   assign head_ready     = request_wanted != '0 && !readout_pending[head_index];
@@ -349,7 +392,7 @@ module rtm_mq
 
   always_comb begin
     for (int e = 0; e < Entries; e++) begin
-      response_vec[e] = l2_rsp_valid && l2_rsp_id == EntryIdWidth'(e) && waiting[e] && read_accepted[e];
+      response_vec[e] = l2_rsp_valid && l2_rsp_id == EntryIdWidth'(e) && settled[e] && read_accepted[e];
     end
   end
 
@@ -358,8 +401,9 @@ module rtm_mq
   // --------------------------------------------------------------------------
   logic                    replay_active;
   entry_vec_t              replay_vec;
+  logic                    replay_first;
   logic                    replay_second;
-  logic [1:0]              bubbles;
+  logic [2:0]              bubbles;
   entry_vec_t              pick_vec;
   logic                    pick;
   logic [EntryIdWidth-1:0] pick_id;
@@ -370,16 +414,19 @@ module rtm_mq
   logic                    take;
   entry_vec_t              take_vec;
 
-  assign pick_vec     = lowest(woken);
-  assign pick         = !replay_active && woken != '0;
+  // An entry waits for the older entries that its records depend on
+  assign pick_vec     = lowest(woken & ~blocked);
+  assign pick         = !replay_active && (woken & ~blocked) != '0;
   assign pick_id      = entry_encode(pick_vec);
   assign pick_index   = entry_index(pick_vec);
   assign replay_index = entry_index(replay_vec);
-  assign pick_count   = count[pick_index];
-  assign replay_count = count[replay_index];
+  assign pick_count   = list_count[pick_index];
+  assign replay_count = list_count[replay_index];
   assign take         = replay_active && rp_take;
   assign take_vec     = take ? replay_vec : '0;
 
+  // The two bubbles of an entry are one cycle apart, so the return stage sees
+  // each pair with the previous pair's stores already registered.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       replay_active <= 1'b0;
@@ -391,7 +438,7 @@ module rtm_mq
         replay_active <= 1'b1;
         rp_valid      <= {pick_count >= 3'd2, 1'b1};
         rp_last       <= pick_count <= 3'd2;
-        bubbles       <= pick_count >= 3'd3 ? 2'd2 : 2'd1;
+        bubbles       <= pick_count >= 3'd3 ? 3'b101 : 3'b001;
       end else begin
         if (take && rp_last) begin
           replay_active <= 1'b0;
@@ -401,10 +448,18 @@ module rtm_mq
           rp_valid      <= {replay_count == 3'(ListDepth), 1'b1};
           rp_last       <= 1'b1;
         end
-        if (bubbles != 2'd0) begin
-          bubbles <= bubbles - 2'd1;
-        end
+        bubbles <= {1'b0, bubbles[2:1]};
       end
+    end
+  end
+
+  // The first pair is read one edge after the pick, when a record parked at the
+  // wake edge has reached the list. The first bubble is four edges from execute.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_first <= 1'b0;
+    end else begin
+      replay_first <= pick;
     end
   end
 
@@ -413,41 +468,84 @@ module rtm_mq
       rp_entry      <= pick_id;
       replay_vec    <= pick_vec;
       replay_second <= 1'b0;
-      rp_rec        <= {list[pick_index][1], list[pick_index][0]};
     end else if (take && !replay_second) begin
       replay_second <= 1'b1;
-      rp_rec        <= {list[replay_index][3], list[replay_index][2]};
+    end
+    if (replay_first) begin
+      rp_rec <= {list[replay_index][1], list[replay_index][0]};
+    end else if (take && !replay_second) begin
+      rp_rec <= {list[replay_index][3], list[replay_index][2]};
     end
   end
 
-  assign replay_bubble = bubbles != 2'd0;
+  assign replay_bubble = bubbles[0];
 
+  // Word for the return register: the line buffer word with the last pair's
+  // stores applied, or the byte captured by a record that hit before parking
   for (genvar l = 0; l < 2; l++) begin : g_replay_word
+    logic [63:0] line_word;
+
     always_comb begin
-      rp_word[l] = '0;
+      line_word = '0;
       for (int e = 0; e < Entries; e++) begin
-        rp_word[l] = rp_word[l] | (replay_vec[e] ? line_data[e][64*rp_rec[l].offset[4:3] +: 64] : '0);
+        line_word = line_word | (replay_vec[e] ? line_data[e][64*rp_rec[l].offset[4:3] +: 64] : '0);
+      end
+      if (merge_valid[1] && merge_word[1] == rp_rec[l].offset[4:3]) begin
+        line_word = merge_data[1];
+      end else if (merge_valid[0] && merge_word[0] == rp_rec[l].offset[4:3]) begin
+        line_word = merge_data[0];
       end
     end
+
+    assign rp_word[l] = rp_rec[l].from_line ? line_word : {8{rp_rec[l].mem_tag}};
+  end
+
+  // --------------------------------------------------------------------------
+  // Execute's edge to the apply edge
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_q_valid <= 1'b0;
+      park_q_valid  <= '0;
+      merge_valid   <= '0;
+    end else begin
+      alloc_q_valid <= alloc_valid;
+      park_q_valid  <= park_valid;
+      merge_valid   <= take ? rp_store_valid : 2'b00;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    alloc_q_vec          <= entry_onehot(alloc_entry);
+    alloc_q_way          <= alloc_way;
+    alloc_q_victim_valid <= alloc_victim_valid;
+    park_q_entry         <= park_entry;
+    park_q_rec           <= park_rec;
+    park_q_after         <= park_after;
+    merge_word           <= {rp_rec[1].offset[4:3], rp_rec[0].offset[4:3]};
+    merge_data           <= rp_store_word;
+    merge_entry          <= replay_vec;
+  end
+
+  assign merge_vec = merge_valid != 2'b00 ? merge_entry : '0;
+
+  for (genvar l = 0; l < 2; l++) begin : g_park_q
+    assign park_q_vec[l] = park_q_valid[l] ? entry_onehot(park_q_entry[l]) : '0;
   end
 
   // --------------------------------------------------------------------------
   // Entries
   // --------------------------------------------------------------------------
-  entry_vec_t alloc_vec;
-
-  assign alloc_vec = alloc_valid ? entry_onehot(alloc_entry) : '0;
+  assign apply_vec = alloc_q_valid ? alloc_q_vec : '0;
 
   for (genvar e = 0; e < Entries; e++) begin : g_entry
-    logic       park0;
-    logic       park1;
+    logic       write0;
+    logic       write1;
+    logic [2:0] slot0;
     logic [2:0] slot1;
     logic       retire;
     logic       store_taken;
 
-    assign park0       = park_valid[0] && park_entry[0] == EntryIdWidth'(e);
-    assign park1       = park_valid[1] && park_entry[1] == EntryIdWidth'(e);
-    assign slot1       = count[e] + (park0 ? 3'd1 : 3'd0);
     assign retire      = state[e] == StatePost && post_count[e] == 2'd2;
     assign store_taken = rp_store_valid != 2'b00;
 
@@ -462,10 +560,10 @@ module rtm_mq
         if (retire) begin
           count[e] <= '0;
         end else begin
-          count[e] <= count[e] + (park0 ? 3'd1 : 3'd0) + (park1 ? 3'd1 : 3'd0);
+          count[e] <= list_count[e];
         end
         case (state[e])
-          StateFree:   if (alloc_vec[e])          state[e] <= StateWait;
+          StateFree:   if (apply_vec[e])          state[e] <= StateWait;
           StateWait:   if (response_vec[e])       state[e] <= StateWoken;
           StateWoken:  if (pick && pick_vec[e])   state[e] <= StateReplay;
           StateReplay: if (take_vec[e] && rp_last) state[e] <= StateFill;
@@ -476,14 +574,21 @@ module rtm_mq
       end
     end
 
-    // Progress flags, all set up at allocation
+    // A free entry follows the allocation candidate, so the line is in place
+    // at the allocating edge without the late allocation valid
     always_ff @(posedge clk) begin
-      if (alloc_vec[e]) begin
-        line[e]            <= alloc_line;
-        first_seq[e]       <= alloc_seq;
-        victim_way[e]      <= alloc_way;
+      if (!busy[e]) begin
+        line[e]      <= alloc_line;
+        first_seq[e] <= alloc_seq;
+      end
+    end
+
+    // Progress flags, all set up at the edge after allocation
+    always_ff @(posedge clk) begin
+      if (apply_vec[e]) begin
+        victim_way[e]      <= alloc_q_way;
         victim_dirty[e]    <= 1'b0;
-        readout_pending[e] <= alloc_victim_valid;
+        readout_pending[e] <= alloc_q_victim_valid;
         readout_started[e] <= 1'b0;
         writeback_sent[e]  <= 1'b0;
         read_sent[e]       <= 1'b0;
@@ -492,7 +597,7 @@ module rtm_mq
         line_dirty[e]      <= 1'b0;
         age[e]             <= '0;
       end else begin
-        if (age[e] != 3'd7) begin
+        if (age[e] != 3'd6) begin
           age[e] <= age[e] + 3'd1;
         end
         if (readout_start_vec[e]) begin
@@ -526,22 +631,37 @@ module rtm_mq
       end
     end
 
+    // Entries to replay first: set by parks, cleared when they finish replaying
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        after[e] <= '0;
+      end else begin
+        after[e] <= (apply_vec[e] ? '0 : after[e] & ~(take && rp_last ? replay_vec : '0))
+                    | (write0 ? park_q_after[0] : '0) | (write1 ? park_q_after[1] : '0);
+      end
+    end
+
     // Allocation order: every busy entry is older than a new one
     always_ff @(posedge clk) begin
-      if (alloc_vec[e]) begin
-        allocated_before[e] <= busy;
-      end else if (alloc_valid) begin
-        allocated_before[e] <= allocated_before[e] & ~alloc_vec;
+      if (apply_vec[e]) begin
+        allocated_before[e] <= allocated;
+      end else if (alloc_q_valid) begin
+        allocated_before[e] <= allocated_before[e] & ~apply_vec;
       end
     end
 
     // Parked list
+    assign write0 = park_q_vec[0][e];
+    assign write1 = park_q_vec[1][e];
+    assign slot0  = count[e];
+    assign slot1  = count[e] + (write0 ? 3'd1 : 3'd0);
+
     for (genvar k = 0; k < ListDepth; k++) begin : g_list
       always_ff @(posedge clk) begin
-        if (park1 && slot1 == 3'(k)) begin
-          list[e][k] <= park_rec[1];
-        end else if (park0 && count[e] == 3'(k)) begin
-          list[e][k] <= park_rec[0];
+        if (write1 && slot1 == 3'(k)) begin
+          list[e][k] <= park_q_rec[1];
+        end else if (write0 && slot0 == 3'(k)) begin
+          list[e][k] <= park_q_rec[0];
         end
       end
     end
@@ -551,8 +671,8 @@ module rtm_mq
       logic store0;
       logic store1;
 
-      assign store0 = take_vec[e] && rp_store_valid[0] && rp_rec[0].offset[4:3] == 2'(w);
-      assign store1 = take_vec[e] && rp_store_valid[1] && rp_rec[1].offset[4:3] == 2'(w);
+      assign store0 = merge_entry[e] && merge_valid[0] && merge_word[0] == 2'(w);
+      assign store1 = merge_entry[e] && merge_valid[1] && merge_word[1] == 2'(w);
 
       always_ff @(posedge clk) begin
         if (readout_finish_vec[e]) begin
@@ -560,9 +680,9 @@ module rtm_mq
         end else if (response_vec[e]) begin
           line_data[e][64*w +: 64] <= l2_rsp_data[64*w +: 64];
         end else if (store1) begin
-          line_data[e][64*w +: 64] <= rp_store_word[1];
+          line_data[e][64*w +: 64] <= merge_data[1];
         end else if (store0) begin
-          line_data[e][64*w +: 64] <= rp_store_word[0];
+          line_data[e][64*w +: 64] <= merge_data[0];
         end
       end
     end
@@ -576,7 +696,7 @@ module rtm_mq
   entry_vec_t parked_oldest;
   seq_t       parked_seq;
 
-  assign parked_oldest = oldest(parked_entries, allocated_before);
+  assign parked_oldest = oldest(parked_entries, older);
 
   always_comb begin
     parked_seq = '0;

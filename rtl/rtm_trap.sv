@@ -6,7 +6,7 @@ module rtm_trap (
   input  logic             clk,
   input  logic             rst_n,
 
-  // Candidates from execute, lane 0 older
+  // Candidates registered at E8, lane 0 older
   input  logic [1:0]       tr_valid,
   input  logic [1:0][3:0]  tr_cause,
   input  logic [1:0][31:0] tr_pc,
@@ -21,31 +21,12 @@ module rtm_trap (
   output logic [1:0]       cnt_traps_lost
 );
 
-  logic [1:0]       found;
-  logic [1:0][3:0]  found_cause;
-  logic [1:0][31:0] found_pc;
-  logic             take;
-
-  // --------------------------------------------------------------------------
-  // Candidate register (E8)
-  // --------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      found <= '0;
-    end else begin
-      found <= tr_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    found_cause <= tr_cause;
-    found_pc    <= tr_pc;
-  end
+  logic take;
 
   // --------------------------------------------------------------------------
   // Trap register (E9)
   // --------------------------------------------------------------------------
-  assign take = !trp_trap && found != 2'b00;
+  assign take = !trp_trap && tr_valid != 2'b00;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -54,8 +35,8 @@ module rtm_trap (
       trp_pc    <= '0;
     end else if (take) begin
       trp_trap  <= 1'b1;
-      trp_cause <= found[0] ? found_cause[0] : found_cause[1];
-      trp_pc    <= found[0] ? found_pc[0] : found_pc[1];
+      trp_cause <= tr_valid[0] ? tr_cause[0] : tr_cause[1];
+      trp_pc    <= tr_valid[0] ? tr_pc[0] : tr_pc[1];
     end else if (trp_pack) begin
       trp_trap  <= 1'b0;
     end
@@ -66,9 +47,9 @@ module rtm_trap (
   // --------------------------------------------------------------------------
   always_comb begin
     if (trp_trap) begin
-      cnt_traps_lost = {found[0] & found[1], found[0] ^ found[1]};
+      cnt_traps_lost = {tr_valid[0] & tr_valid[1], tr_valid[0] ^ tr_valid[1]};
     end else begin
-      cnt_traps_lost = {1'b0, found[0] & found[1]};
+      cnt_traps_lost = {1'b0, tr_valid[0] & tr_valid[1]};
     end
   end
 

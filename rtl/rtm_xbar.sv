@@ -26,6 +26,15 @@ module rtm_xbar
   input  logic [NumBanks-1:0]               bk_way,
   input  logic [NumBanks-1:0][63:0]         bk_word,
 
+  // Bank stage (cycle 7): return register inputs, replay pair in token cycles
+  output logic [1:0]                        bank_stage_valid,
+  output logic                              bank_stage_token,
+  output uop_t [1:0]                        bank_stage_uop,
+
+  // Replay pair and its words from the miss queue
+  input  parked_t [1:0]                     rp_rec,
+  input  logic [1:0][63:0]                  rp_word,
+
   // Return register (E7)
   output logic [1:0]                        ret_valid,
   output uop_t [1:0]                        ret_uop,
@@ -75,6 +84,8 @@ module rtm_xbar
   logic [1:0][1:0]           ret_bank;
 
   // Return register (E7)
+  uop_t [1:0]                replay_uop;
+  logic [1:0]                ret_load;
   logic [1:0]                ret_clk;
 
   // Path back
@@ -159,9 +170,30 @@ module rtm_xbar
     // Return mux select
     assign ret_bank[l] = addr_bank(bank_uop[l].tag_addr);
 
+    // A replayed record carries its line offset in place of the address
+    always_comb begin
+      replay_uop[l]          = '0;
+      replay_uop[l].pc       = rp_rec[l].pc;
+      replay_uop[l].rs1      = rp_rec[l].rs1;
+      replay_uop[l].rs2      = rp_rec[l].rs2;
+      replay_uop[l].rd       = rp_rec[l].rd;
+      replay_uop[l].rs1_use  = rp_rec[l].rs1_use;
+      replay_uop[l].rs2_use  = rp_rec[l].rs2_use;
+      replay_uop[l].rd_use   = rp_rec[l].rd_use;
+      replay_uop[l].tag_op   = rp_rec[l].tag_op;
+      replay_uop[l].tag_imm  = rp_rec[l].tag_imm;
+      replay_uop[l].prop     = rp_rec[l].prop;
+      replay_uop[l].mem      = rp_rec[l].mem;
+      replay_uop[l].check    = rp_rec[l].check;
+      replay_uop[l].tag_addr = {35'd0, rp_rec[l].offset};
+    end
+
+    assign bank_stage_uop[l] = bank_token ? replay_uop[l] : bank_uop[l];
+    assign ret_load[l]       = bank_valid[l] | bank_token;
+
     rtm_icg u_icg_ret (
       .clk         (clk),
-      .enable      (bank_valid[l]),
+      .enable      (ret_load[l]),
       .test_enable (scan_en),
       .gated_clk   (ret_clk[l])
     );
@@ -172,10 +204,10 @@ module rtm_xbar
     logic [63:0] ret_word_q;
 
     always_ff @(posedge ret_clk[l]) begin
-      ret_uop_q  <= bank_uop[l];
+      ret_uop_q  <= bank_stage_uop[l];
       ret_hit_q  <= bk_hit[ret_bank[l]];
       ret_way_q  <= bk_way[ret_bank[l]];
-      ret_word_q <= bk_word[ret_bank[l]];
+      ret_word_q <= bank_token ? rp_word[l] : bk_word[ret_bank[l]];
     end
 
     assign ret_uop[l]  = ret_uop_q;
@@ -183,6 +215,9 @@ module rtm_xbar
     assign ret_way[l]  = ret_way_q;
     assign ret_word[l] = ret_word_q;
   end
+
+  assign bank_stage_valid = bank_valid;
+  assign bank_stage_token = bank_token;
 
   // ==========================================================================
   // Path-back register (E9)
