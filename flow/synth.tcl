@@ -33,7 +33,8 @@ hierarchy -check -top rtm
 # ----------------------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------------------
-synth -top rtm -flatten -noabc
+# Log-depth carry chains: the 40-bit tag address add in decode sets the D2 path
+synth -top rtm -flatten -noabc -extra-map +/choices/han-carlson.v
 techmap -map $::env(FLOW_DIR)/icg_map.v
 opt_clean -purge
 hierarchy -top rtm
