@@ -2,8 +2,8 @@
 Lyddite-RTM integration notes
 =============================
 
-Lyddite-RTM is delivered as a hard block of about 240 x 110 um (plan figure)
-in ASAP7, one instance beside each of the chip's eight cores. It connects to
+Lyddite-RTM is delivered as a hard block of about 266 x 124 um in ASAP7
+(current placement, fixed at RTL freeze), one instance beside each of the chip's eight cores. It connects to
 its core's commit stage, to the L2 and to the APB configuration bus, and it
 carries a 288-bit segment of the cluster's coherent ring from its west edge to
 its east edge. Two revisions are delivered, the base revision signed off at
@@ -107,7 +107,7 @@ script, and none lies in front of a macro.
      - east, mid-height
      - the next ring segment
 
-The ring pins lie on M4 and M6 in a channel of about 26 um at mid-height, so
+The ring pins lie on M4 and M6 in a channel of about 36 um at mid-height, so
 the ring can abut the neighbouring blocks in a straight line. The pin
 coordinates are those of the block's LEF.
 

@@ -27,7 +27,7 @@ The block has one parameter, listed in the following table.
      - Range
      - Meaning
    * - ``MQ_ENTRIES``
-     - 8
+     - 4
      - 4 to 12
      - entries of the miss and write-back queue, and the range of ``l2_req_id``
 

@@ -55,9 +55,9 @@ coherent ring run on ``clk_fab``, and the APB configuration port runs on
    * - Metadata cache
      - 16 KB, 2 ways, 4 banks of 64 sets, 32-byte lines
    * - Miss and write-back queue
-     - ``MQ_ENTRIES`` line entries, 8 (range 4 to 12)
+     - ``MQ_ENTRIES`` line entries, 4 (range 4 to 12, Section 5.11)
    * - Size
-     - about 48,000 cells and 20 SRAM macros (plan figure)
+     - 20 SRAM macros, target about 48,000 cells as placed (Section 5.11)
 
 The block is implemented flat, as one level. At this size a flat run fits the
 machine, the ECO rounds work on one routed database, and the crossbar and the
@@ -187,11 +187,11 @@ the following table.
      - ``rtm_bank``
    * - 7
      - return
-     - bank to lane across the ring channel, return register
-     - ``rtm_xbar``
+     - bank to lane across the ring channel, replay pair select, register and scoreboard reads, forwarding and miss queue matches, return register
+     - ``rtm_xbar``, ``rtm_exec``
    * - 8
      - execute
-     - store history, register and scoreboard reads, propagate, check, park decision, register writes
+     - store-history select, propagate, check, park and squash decisions, allocation, register write register
      - ``rtm_exec``
    * - 9
      - trap
@@ -232,7 +232,7 @@ other hold.
      - ``replay_bubble`` from the miss queue is high
      - frees an execute cycle for a replay pair
    * - re-read
-     - first record read after a squash, until an entry of ``squash_hold_mask`` retires or is idle
+     - from the squash until an entry of ``squash_hold_mask`` is free, has retired since the squash or, for a register cause, has replayed its list (Section 5.3)
      - the resource that caused the squash is free when the record returns
    * - store-buffer room
      - a store to bank *b* while ``sb_count[b]`` plus the stores issued to *b* in the last 7 cycles is 2 or more
@@ -244,18 +244,41 @@ other hold.
      - both lanes look up one bank
      - split into two cycles
 
+The replay bubble, the squash cycle and the re-read hold stop both slots. The
+other holds apply to one slot. Slot 1 never passes slot 0, so a held slot 0
+also holds slot 1, and when only slot 1 is held, slot 0 issues alone as in a
+bank-conflict split. The set of retired entries that releases the re-read hold
+is cleared at the edge that ends the cycle in which ``squash_q`` is high, and
+it collects every ``mq_retire`` pulse from then on.
+
 The miss queue asks for an execute cycle by raising ``replay_bubble`` for one
 cycle per wanted replay slot. D2 then sends no valid lane and sets a token,
-which travels with the crossbar, bank and return registers and is never killed
-by a squash. When the return register holds the token, execute takes the miss
-queue's replay pair in that cycle instead of pipeline records. Replays thus
-need no stall between decode and execute, and the bank pipeline keeps its
+which travels with the crossbar and bank-stage registers and is never killed
+by a squash, so every bubble gives exactly one replay slot. In the cycle in
+which the bank-stage register holds the token, the return register loads the
+miss queue's replay pair and its words in place of the bank outputs, and
+execute takes the pair in the next cycle instead of pipeline records. Replays
+thus need no stall between decode and execute, and the bank pipeline keeps its
 fixed timing.
+
+The return stage also prepares the execute cycle. For the records in the
+bank-stage register, or for the replay pair, it reads the source tags from the
+shadow register file and the pending bits and entries from the scoreboard,
+compares each record's tag word address with the stores that will be older
+than it at execute, and compares its line and set with the miss queue entries.
+The results are registered with the return register. Execute registers its
+register writes, scoreboard updates, allocation, parks and replayed stores at
+E8, and the register file, scoreboard, miss queue entries, lists and line
+buffers take them at E9. A read in the return stage therefore sees the writes
+of the execute cycle before it through a bypass, which compares registered
+register numbers, and execute adds an entry allocated at the previous edge
+through a registered line and set compare.
 
 Execute decides a squash in cycle *x* and registers it at E(x). The squashed
 record and every younger record of cycle *x* do not commit. In cycle *x+1*
-execute ignores its inputs, and decode, the crossbar stage and the FIFO kill
-every valid record at E(x+1), tokens excepted. The FIFO read pointer rewinds to
+execute ignores its pipeline records, though it still takes a replay pair
+whose token arrives in that cycle. Decode, the crossbar stage and the FIFO
+kill every valid record at E(x+1), tokens excepted. The FIFO read pointer rewinds to
 the squashed record at the same edge, and when the squashed record is in slot
 1, slot 0 of that entry is masked invalid when it is read again. Without a
 hold, the squashed record returns to execute in cycle *x+8*, so a squash costs
@@ -293,12 +316,14 @@ the buffer into the macros is seen either in the buffer or in the macro at the
 lookup's bank cycle, because drains use only cycles without a lookup.
 
 Each bank has a store buffer of two entries, each holding set, way, word, tag
-and data. A store that arrives for a word already buffered overwrites that
-entry, unless the entry is draining in that cycle. The buffer drains in idle
-cycles, writing the data word and the tag word (dirty bit set) of its way. Its
+and data. A store that arrives for a word already buffered (same set, word and
+way) is merged into that entry, also when the entry drains at the same edge.
+The entry then stays valid with the new word and drains again later. Any other
+store takes a free entry. The buffer drains in idle cycles, the older entry
+first, writing the data word and the tag word (dirty bit set) of its way. Its
 contents are laid over the macro word of a lookup with the same set, word and
-hit way during the bank cycle. Its occupancy is reported to decode as
-``sb_count[b]``.
+hit way during the bank cycle. Its occupancy after the previous edge is
+reported to decode as ``sb_count[b]``.
 
 Decode keeps the buffer from overflowing. A store issued at D2 reaches the
 buffer six edges later, and the registered occupancy shows it one edge after
@@ -307,12 +332,29 @@ cycles. It holds a store to bank *b* while ``sb_count[b]`` plus that count is
 2 or more. Stores that miss or are squashed stay in the count until they age
 out, which errs on the safe side.
 
-Fills, readouts and drains need cycles in which the bank has no lookup. They
-are served one at a time, with this priority: a drain when the buffer is full,
-then a readout, then a fill, then a drain. A bank that has waited 4 cycles or
-more for an idle cycle raises ``bank_need_idle[b]``, and decode holds every
-record for that bank until it falls. Stores replayed by the miss queue never
-use the store buffer (Section 5.7).
+Fills, readouts and drains use idle bank cycles. A cycle is idle for a bank
+when the crossbar stage drives no lookup to its macro pins, that is, when the
+decode register held no memory record for the bank. A background operation
+reads or writes the macros at the edge that ends the idle cycle, and a fill
+sets the valid and LRU bits at the edge of its last write, so a lookup sees a
+line either before its fill or after it and never half of it. Operations are
+served one at a time, with this priority: a drain when the buffer is full, then
+a readout, then a fill, then a drain. A readout that waits only because a
+buffer entry matches its set and way takes no cycle, so that entry drains in
+the next idle cycle that no ready fill of the bank takes, and the readout
+follows. When several entries of one bank are ready, the readout and the fill
+of the lowest entry index go first.
+
+A bank raises ``bank_need_idle[b]`` after 4 consecutive cycles with a lookup
+while background work waits, and decode holds every record for that bank
+while it is high. Waiting work is a full buffer, a ready fill, or a readout
+past its start delay, including a readout held only by a matching buffer
+entry. The count returns to zero in any cycle without a lookup or without
+waiting work. The held readout must count: otherwise its buffer entry drains
+only at the lowest priority, which a steady stream of lookups to the bank
+never reaches, and the readout, the write-back and read of its miss, and every
+later L2 request would wait until decode ran dry. Stores replayed by the miss
+queue never use the store buffer (Section 5.7).
 
 
 5. Metadata cache and miss queue
@@ -379,9 +421,10 @@ The macros are listed in the following table.
 
 Valid bits (2 x 64) and LRU bits (64) are flops in each bank, so a monitor
 reset empties the cache in one cycle. A lookup drives the macro pins in cycle
-5 from the decode register through the crossbar, and the bank output register
-takes hit, way and the overlaid word at E6. A hit makes its way the most
-recently used.
+5 from the decode register through the crossbar. The valid and LRU bits are
+read in the bank cycle, together with the tag compare, and the bank output
+register takes hit, way and the overlaid word at E6. A hit makes its way the
+most recently used at E6.
 
 5.2 Parking
 -----------
@@ -391,70 +434,112 @@ resolved at execute and never by a stall at decode. The scoreboard holds a
 pending bit for each shadow register and the entry that will write it. Execute
 reads it for rs1, rs2 and rd of both lanes.
 
-A record parks in entry *e*'s list, and its rd becomes pending under *e*, when
-one of these holds:
+A record parks in entry *e*'s list when one of these holds:
 
-* it misses, and either joins the entry of its line or allocates a new one,
-* it reads or writes a register pending under *e*,
-* it is in lane 1 behind a lane-0 record that parked in *e*, and it reads or
-  writes that record's rd.
+* it misses, and either joins the entry *e* of its line, which is not yet
+  woken, or allocates *e* as a new entry,
+* it hits and reads or writes a register pending under *e*, and *e* is the
+  youngest of the entries under which its registers are pending.
+
+The record's rd and its pending source registers then become pending under
+*e*, so younger readers and writers of these registers queue behind it. When
+its registers are pending under other entries too, *e* replays only after
+those entries have replayed. A miss parks only in its line's entry, so a
+joining miss whose registers are pending under an entry younger than its
+line's entry is squashed (Section 5.3).
+
+A lane-1 record that reads or writes the rd of a lane-0 record that parks in
+the same cycle does not park behind it. It is squashed and read again at once,
+without a hold, which keeps lane 0's entry choice out of lane 1's decision.
+When it returns, the register is pending in the scoreboard and it parks
+normally. The same applies when both records park in different entries and
+lane 1 reads or writes a pending source register of lane 0, whose entry
+changes at that edge.
 
 A record that hit but parks for a register captures its memory byte. A parked
 record keeps its non-pending source tags, PC, policy fields, rd, tag operation
-and immediate, byte index, sequence number and held bit. Stores never park for
-a register reason. Records that do not park go on, so independent records run
-under up to ``MQ_ENTRIES`` misses.
+and immediate, byte index, sequence number and held bit. Stores and tag writes
+never park for a register reason. Records that do not park go on, so
+independent records run under up to ``MQ_ENTRIES`` misses.
 
 5.3 Squash and re-read
 ----------------------
 
 A record that cannot park is squashed with every younger record in flight and
 read again from the FIFO. The causes are listed in the following table, with
-the entries that release the re-read hold. The hold ends when any one of them
-retires or is idle.
+the entries of ``squash_hold_mask`` that release the re-read hold and the event
+that releases it. When several causes apply to the squashed record, the mask
+is the union of their entries. A register cause releases the hold when an
+entry of the mask has replayed its list, and the other causes when an entry of
+the mask has retired. An entry of the mask that is free releases the hold in
+either case.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 52 28 20
 
    * - Cause
-     - Hold released by
-   * - the list of the entry holds 4 records
-     - that entry
-   * - every entry is busy
-     - any entry
-   * - both ways of the set are reserved
-     - the entries that reserved them
-   * - the record is pending under two entries
-     - those entries
-   * - a store or tag write hits while its source register is pending
-     - the entry of that register
-   * - a store or tag write misses while its source is pending under another entry
-     - that entry
+     - Hold mask
+     - Released at
    * - a miss whose line's entry is already woken
      - that entry
+     - retirement
+   * - a miss that needs a new entry while every entry is busy
+     - every entry
+     - retirement
+   * - a miss that needs a new entry while both ways of its set are reserved
+     - the entries of that set
+     - retirement
+   * - a miss whose list would exceed 4 records, counting lane 0 of the same cycle
+     - that entry
+     - retirement
    * - a register pending under a woken entry
      - that entry
-   * - a second allocation in one cycle
-     - no hold, read again at once
+     - replay done
+   * - a joining miss with a register pending under an entry younger than its line's entry
+     - the entries of its pending registers
+     - replay done
+   * - a store or tag write that hits while a register that it uses is pending
+     - the entries of its pending registers
+     - replay done
+   * - a register park whose list would exceed 4 records
+     - that entry
+     - replay done
+   * - lane 1 needs a new entry in the cycle in which lane 0 allocates
+     - none
+     - read again at once
+   * - lane 1 depends on a parking lane 0 (Section 5.2)
+     - none
+     - read again at once
 
-A store or tag write whose source is pending would change memory behind
+A store or tag write whose register is pending would change memory behind
 younger hits, so it is squashed rather than parked. Decode holds the re-read
-record until the resource is free, so each cause squashes a record at most
-once.
+record until the resource is free.
 
 5.4 Victim reservation
 ----------------------
 
-Allocation happens at execute. The victim is an unreserved invalid way of the
-set, else its unreserved least recently used way. The victim's valid bit is
-cleared at the allocating edge, so no later lookup hits it and no later miss
-picks it. A readout is requested if the victim was valid. It starts no earlier
-than 6 cycles after the allocation, and only while no buffer entry matches the
-set and way. Stores that hit the victim before its invalidation therefore reach
-the macro or the buffer first and are carried into the write-back. The readout
-reads the tag word (with the dirty bit) and word 0, then words 1 to 3 only if
-the line is dirty. A clean victim is not written back.
+Allocation happens at execute, at the allocating edge E8 of the missing
+record. The victim is an unreserved invalid way of the set. Failing that, it is
+the least recently used way when neither way is reserved, and otherwise the
+unreserved way. A way is reserved from its allocation until its entry retires,
+and the allocation of the previous edge counts as a reservation.
+
+The victim's valid bit is cleared at the edge after the allocating edge.
+Lookups whose bank cycle ends at or before that edge still hit the victim.
+These are lane 1 of the allocating pair and the records that execute 1 to 3
+cycles after it. No later lookup hits the victim, and no later miss picks it.
+
+A readout is requested if the victim was valid. The miss queue requests it at
+the 8th edge after the allocating edge. The bank starts it in an idle cycle, no
+earlier than the 4th edge after the bank's latest invalidation, and only while
+no buffer entry matches the set and way. The last store that can hit the
+victim executes 3 cycles after the allocation and reaches the store buffer at
+the 5th edge after it. Every store that hit the victim is therefore in the
+macro, or in the buffer where it blocks the readout, before the readout reads,
+and it is carried into the write-back. The readout reads the tag word (with
+the dirty bit) and word 0, then words 1 to 3 only if the line is dirty. A clean
+victim is not written back.
 
 5.5 Write-back ordering
 -----------------------
@@ -471,16 +556,29 @@ requests to one line in acceptance order (interface specification, Section
 
 The L2 answers a read with one 256-bit beat tagged with the entry number, and
 responses may return in any order across entries. The beat is written into the
-entry's line buffer, and the entry is woken.
+entry's line buffer, and the entry is woken at the edge that accepts the
+response. A record that parks in the entry at that same edge is replayed with
+the others. A miss that reaches execute after that edge finds the entry woken
+and is squashed (Section 5.3).
 
 5.7 Replay
 ----------
 
-A woken entry replays its list in program order, two records per replay slot,
-one ``replay_bubble`` per slot. Replayed loads take their byte from the line
-buffer. Replayed stores and tag writes merge their byte into the line buffer
-and never use a store buffer. The last replay clears the scoreboard bits that
-are still under the entry.
+Woken entries replay one at a time. Of the woken entries that wait for no
+other entry (Section 5.2), the lowest entry index goes first. An entry replays
+its list in program order, two records per replay slot, with one
+``replay_bubble`` per slot, and the two bubbles of a list of three or four
+records are two cycles apart. The number of slots is fixed when the entry is
+picked, one edge after it was woken at the earliest. The first pair is read
+from the list one edge after the pick, and the second pair when the first is
+taken, so a record that parked at the wake edge is replayed with the others.
+
+A replayed record that missed takes its word from the line buffer, with the
+stores of the previous pair applied, and lane 1 takes lane 0's merged word
+when both use one tag word. A record that hit and parked for a register
+replays with the byte that it captured. Replayed stores and tag writes merge
+their byte into the line buffer and never use a store buffer. The last replay
+clears the scoreboard bits that are still under the entry.
 
 5.8 Fill
 --------
@@ -494,11 +592,12 @@ store, so it waits for them.
 5.9 Entry retirement
 --------------------
 
-The entry retires 3 cycles after its fill completes. A lookup that read the
-bank in the cycle of the fill's completion or earlier reaches execute within
-two cycles and still finds the entry woken, so it is squashed and read again
-after the retirement, when it hits. No such lookup allocates a second entry or
-fetches the line a second time.
+The entry retires at the 4th edge after the edge at which its fill sets the way
+valid, and execute sees it busy until then. A lookup that read the bank in the
+cycle of that edge or earlier reaches execute within two cycles and still
+finds the entry woken, so it is squashed and read again after the retirement,
+when it hits. No such lookup allocates a second entry or fetches the line a
+second time.
 
 5.10 One allocation per cycle
 -----------------------------
@@ -509,16 +608,182 @@ choice and the request order simple. A second miss in the same cycle that needs
 an entry of its own is squashed and read again at once. On the workload of
 Section 6 this happens in fewer than 0.01% of cycles.
 
-5.11 Protocol models
+5.11 Queue size
+---------------
+
+``MQ_ENTRIES`` is 4. The size is the one whose cell count comes nearest to the
+target of about 48,000 cells as placed. The first synthesis of the block at
+each allowed size gave the counts in the following table (Yosys, with buffering
+and sizing in the ABC script, 20 SRAM macros in addition).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - ``MQ_ENTRIES``
+     - Cells after synthesis
+     - Against 48,000
+   * - 4
+     - 73,187
+     - +52%
+   * - 8
+     - 100,941
+     - +110%
+   * - 12
+     - 130,174
+     - +171%
+
+Each entry holds a 256-bit line buffer and a list of four parked records, and
+the execute and replay selects grow with the entry count, so every size lies
+above the target and 4 comes nearest. With the buffering and sizing steps
+removed from the ABC script, synthesis at 4 entries gives 65,528 cells.
+Placement adds taps, scan flops and repair buffers, and the placed count is
+given in the run records. The throughput figure is restated for 4 entries in
+Section 6.
+
+5.12 Protocol models
 --------------------
 
-The L2 message protocol and the lookup, store-buffer and miss pipeline are
-model-checked in Murphi (``make model``), each at two entries, one set of two
-ways and two registers. The pipeline model has the forwarding, parking, squash,
-victim, replay, fill and retirement rules above and checks that every record
-executes exactly once in program order with the tags of a sequential
-execution. The models are planned. Their results, and what they leave out, are
-given in the run records.
+Two Murphi models check the L2 message protocol and the lookup, store-buffer,
+parking and replay pipeline. ``make model`` runs both outside CI, with rumur
+and its C output built with ``-O2 -mcx16``, on 4 threads with a limit of 300 s
+each. It fails on an error, on a cover point that is never reached and on the
+time limit. The models are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 24 12 12
+
+   * - Model
+     - Checks
+     - Size
+     - States
+     - Run time
+   * - ``models/l2_port.m``
+     - ownership, data and order of line reads and write-backs, a message that the receiver's state does not expect, every entry retires and the port drains (liveness), stuck states
+     - 2 entries, one set of 2 ways, 3 lines, 1-bit lines, lists of 2 records, L2 queue of 2
+     - 2,413,538
+     - 55 to 69 s
+   * - ``models/pipeline.m``
+     - every record takes effect exactly once in program order with the tags of a sequential execution, forwarding, scoreboard, ownership of reserved ways, deadlock (stuttering), at most 2 squashes of one record
+     - 4 records in 2 pairs, one bank with one set of 2 ways, 3 lines, 2 registers, 2 entries with lists of 2, buffer of 2, history of 4, window of 7
+     - 5,611,091
+     - 42 to 46 s
+
+``make model`` takes about 2 min 20 s, depending on the load of the machine.
+The message model has 5 cover points and the pipeline model 20, which reach
+every squash cause that the model can reach, joins, register and lane-1 parks,
+two-record replays, a replay slot in a squash cycle, a join at the wake edge,
+forwarding from the history and the buffer, a readout blocked by a buffered
+store, a write-back ahead of a read of its line, out-of-order responses, and a
+read queued behind its line's write-back. Each property was seen to fail once
+on a mutated copy of its model. No counterexample against the rules of the
+design was found at these sizes.
+
+The message model leaves out the following:
+
+* all timing, because every step is atomic, and readout, replay and fill take
+  one step each,
+* bursts, because a line is one data value of 1 bit and a store always writes
+  the other value,
+* lists longer than 2 records, and all but the latest store of a list,
+* replay and fill as separate steps, because each is one step, and a squashed
+  access changes nothing and may be retried at any time,
+* ``l2_req_ready`` low for any reason other than a full L2 queue, and resets.
+
+The pipeline model leaves out the following:
+
+* more than four records, so the store buffer never fills, a window shorter
+  than 7 would not be caught, the buffer overflow check is never near failing
+  and the ``bank_need_idle`` hold is never reached,
+* a second bank, so two memory records never share an execute cycle, and lane
+  1's forwarding from slot 0 of pipeline records and the squash for a second
+  allocation in one cycle are not reached, nor, with two entries, the squash
+  for both ways reserved,
+* byte and word offsets within a line, so merges of different bytes of one tag
+  word and of different words of one line are not modelled, and tags are the
+  numbers of their writers in place of the propagate, check and tag
+  operations, tag writes take the store path, and loads read no source
+  register,
+* the trace input, skid buffer, admission, the FIFO pointers other than the
+  read pointer, the acknowledge, ``trp_empty``, traps, counters and
+  configuration, with the FIFO read and D1 merged into one stage,
+* readouts and fills of several bank cycles, each of which takes one idle
+  cycle, and a monitor reset in mid-stream.
+
+The store window, the ``bank_need_idle`` hold and the store-buffer room are
+left to the testbench's directed cases.
+
+The L2 side of each model is an assumption, not part of the design. The
+pipeline model's L2 accepts one request a cycle in allocation order with
+``l2_req_ready`` always high, and answers each read once, one or more cycles
+later, at most one response a cycle. Write-backs change L2 memory when they are
+sent. The message model's L2 accepts requests into a queue of 2 and may serve
+any request that is the oldest for its line. Its responses pass through a
+channel of 2 slots and return in any order across entries, and a response is
+offered only to an entry that waits for it. A write-back of a line that the L2
+has not handed out since the last write-back of that line is an unexpected
+message, and a clean victim sends no message. The interface specification,
+Section 11, states the rules that the L2 must meet.
+
+One hole in the rules was found while the pipeline model was written, by
+inspection, because it needs a longer stream of records than the model holds.
+A store that hit the victim way and waits in a buffer that is not full drains
+only at the lowest priority, and under a steady stream of lookups to the bank
+no idle cycle comes, so the readout, its miss and every later L2 request wait
+until decode runs dry. The rule of Section 4 that counts such a readout as
+waiting work closes it, and the testbench's directed case checks that the
+write-back leaves soon after the bank asks for idle cycles.
+
+The model was also run with shorter delays, with the other rules unchanged, as
+listed in the following table. In its timing the victim is invalidated at the
+allocating edge, the readout may start at the 6th edge after it, and the entry
+retires at the 3rd edge after the edge at which its fill sets the way valid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 14 52
+
+   * - Delay
+     - Model value
+     - Smallest passing
+     - Failure at the next smaller value
+   * - readout after allocation
+     - 6 edges
+     - 5 edges
+     - the readout starts while a store that hit the victim way before its invalidation is still in the path-back register
+   * - retirement after the fill
+     - 3 edges
+     - 2 edges
+     - a lookup that read the bank before the fill misses, finds no entry and allocates a second entry for its line
+
+Each delay therefore has one cycle of margin in the model's timing. The design
+invalidates the victim one edge later, requests the readout at the 8th edge and
+retires the entry at the 4th edge (Sections 5.4 and 5.9). The directed cases
+sit on the edges of these windows: stores to the victim way 1 to 4 cycles
+after the miss, and lookups of a line swept across its fill.
+
+The model fixes the rules that the plan left open, and the design states them
+where they belong: the victim choice, the reservation and the readout start in
+Section 5.4, the bank cycle, the idle cycle, the buffer merge and drain order,
+the background priority and ``bank_need_idle`` in Section 4 and Section 5.1,
+the wake edge in Section 5.6, the replay order and words in Section 5.7,
+retirement in Section 5.9, the squash causes and hold masks in Section 5.3, and
+the replay token, issue group and hold release in Section 3. The model differs
+from the design in these points, and it has not been run with the design's
+version of them:
+
+* a record with registers pending under two entries is squashed, and the first
+  cause that applies sets the hold mask, which is released only by a
+  retirement,
+* a lane-1 record behind a parking lane 0 parks at once,
+* a way's reservation ends when the fill sets it valid,
+* ``replay_bubble`` stays high while more replay slots are wanted than tokens
+  are in flight, and lists replay in entry order without waiting for each
+  other,
+* decode holds both records of a pair whenever either must be held,
+* a store does not merge into a buffer entry that drains at the same edge,
+* the delays of the margin table above.
 
 
 6. Throughput
@@ -554,7 +819,7 @@ two a cycle. The terms are listed in the following table.
      - 0.4 x 0.02 = 0.008 misses per record, at most 2 bubbles each
      - 0.016
    * - bank idle holds, full queue
-     - banks are idle 80% of cycles, and about 0.5 of 8 entries are busy
+     - banks are idle 80% of cycles, and about 0.5 of 4 entries are busy
      - below 0.001
    * - squashes
      - 0.008 misses per record x fraction *f* whose list fills x about 30 cycles of flush and hold
@@ -564,11 +829,37 @@ The sum is 0.581 + 0.24 *f* cycles per record. Without list-full squashes
 (*f* = 0) the estimate is 1.72 records a cycle. The requirement of 1.6
 records a cycle (0.625 cycles per record) holds while *f* stays below 0.18,
 that is, while fewer than about one miss in six fills its list of four. A
-full list costs about as much as a stall on the miss, because the re-read
-record waits until the entry retires. The estimate does not change between 4
-and 12 entries, because the queue is rarely full at this miss rate. These are
-plan figures. The measured figures at 4, 8 and 12 entries are given in the run
-records.
+full list of a miss costs about as much as a stall on the miss, because the
+re-read record waits until the entry retires. The estimate does not change
+between 4 and 12 entries, because the queue is rarely full at this miss rate.
+
+These are plan figures, made for 8 entries. Because the queue size moved to 4
+(Section 5.11), the throughput figure is restated from the workload run at 4,
+8 and 12 entries, as listed in the following table. The figure is the
+testbench's ``records_per_kcycle``, records accepted per 1,000 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - ``MQ_ENTRIES``
+     - Records per 1,000 cycles
+     - Records a cycle
+     - Squashes
+   * - 4 (design)
+     - see runs/
+     - see runs/
+     - see runs/
+   * - 8
+     - see runs/
+     - see runs/
+     - see runs/
+   * - 12
+     - see runs/
+     - see runs/
+     - see runs/
+
+The requirement of 1.6 records a cycle applies at 4 entries.
 
 
 7. Clocks, resets and crossings
@@ -697,11 +988,15 @@ macro area is derived in the following table.
      -
      - 7,256.5
 
-With the first estimate of 6,400 um\ :sup:`2` of cells, the core needs
-(6,400 + 7,256.5) / 0.52 = 26,262 um\ :sup:`2`. At 2.2:1 this is 240.4 x
-109.3 um, which is rounded to 240 x 110 um (26,400 um\ :sup:`2`, 51.7%
-utilization, 2.18:1). These are plan figures. The measured cell area and the
-outline used are given in the run records.
+The floorplan script measures the cell area of the synthesized netlist and
+sizes the core from it. The row count is rounded to 4 modulo 8, so that the
+macros placed flush with the north edge keep their pins on M4 tracks. At 4
+entries the current netlist has 66,313 cells of 9,083.0 um\ :sup:`2`, so the
+core needs (9,083.0 + 7,256.5) / 0.52 = 31,422 um\ :sup:`2`. This gives 444
+rows of 0.27 um, a height of 119.88 um and a width of 262.12 um (2.19:1). A
+margin of 2.16 um on each side makes the die 266.4 x 124.2 um. Taps and end
+caps, the scan flops and the repair buffers bring the placed utilization to
+58%. The outline is fixed at RTL freeze.
 
 The arrangement is shown below.
 
@@ -711,24 +1006,25 @@ The arrangement is shown below.
    +----------------------------------------------------------------------+
    | [D0|col|D1][T T]      miss queue, L2 interface      [T T][D1|col|D0] |
    | bank 2                                                        bank 3 |
-   W fab_ring_in -> stage 1 ====== ring channel, 26 um ====== stage 2 ->  E
+   W fab_ring_in -> stage 1 ====== ring channel, 36 um ====== stage 2 ->  E
    | bank 0                                                        bank 1 |
    | [D0|col|D1][T T]     lanes, shadow RF, crossbar     [T T][D1|col|D0] |
    |          apb     FIFO macros, ingress, trap        scan              |
    +----------------------------------------------------------------------+
     south     apb_ (west)      trc_ trp_ (center)      scan_ (east)
 
-Each bank is about 65 x 42 um. Its two data macros are mirrored so that their
+Each bank is 64.87 x 42.00 um. Its two data macros are mirrored so that their
 pin edges (all signal pins of these macros lie on one edge, on M4) face a
-central column of bank logic. Its two tag macros are stacked beside the pair
-on the side toward the die center, with their pins facing a channel of at
-least 5 um. The tag compare, way select and store buffer stay in that column,
-next to the macro access. The data pair takes 2 x 16.72 = 33.4 um and the tag
-macros 14.6 um, which leaves about 17 um for the column and the tag channel.
-Banks 0 and 1 sit in the south-west and south-east corners, banks 2 and 3 in
-the north corners, flush with the core edges. The banks take 2 x 42 = 84 um of
-the 110 um height, which leaves a channel of about 26 um at mid-height on both
-the west and east edges.
+central column of bank logic, 10.8 um wide. Its two tag macros are stacked
+beside the pair on the side toward the die center, with their pins facing a
+channel of 6.0 um. The tag compare, way select and store buffer stay in that
+column, next to the macro access. The data pair takes 2 x 16.72 = 33.44 um and
+the tag macros 14.63 um, so the bank is 33.44 + 10.8 + 6.0 + 14.63 = 64.87 um
+wide. Banks 0 and 1 sit in the south-west and south-east corners, banks 2 and
+3 in the north corners, flush with the core edges. The banks take 2 x 42 = 84
+um of the 119.88 um height, which leaves a channel of 35.88 um at mid-height
+on both the west and east edges. The floorplan script stops if this channel
+falls below 20 um.
 
 The ring runs through that channel on M4 and M6. Stage 1 sits in a column just
 inside the west edge and stage 2 just inside the east edge, and no soft
@@ -926,15 +1222,20 @@ every port register sits next to its pins.
 
 The paths to watch are these:
 
-* Execute is the hardest unit and is built and placed first. It holds 64-to-1
-  reads of tags and pending bits on four ports, the store-history compares, two
-  dependent propagates, the park decision and the register write enables.
+* Execute and the return stage are the hardest units and are built and placed
+  first. The return stage holds the 64-to-1 reads of tags and pending bits,
+  the store-history address compares and the miss queue line compares (Section
+  3). Execute holds the forwarding select, two dependent propagates, the park
+  and squash decisions and the allocation.
 * D1 holds the FIFO macro access (240 ps derated), and D2 the shift, the 40-bit
   add, the bank number and the holds.
 * In the bank stage the macro access leaves 1219.5 - 36.6 - 240 = 943 ps for
   the 27-bit compare, the 64-bit way select and the overlay.
 * The crossbar and return wires are about 120 um long each and cross the ring
   channel.
+* The L2 response is decoded into the write enables of a 256-bit line buffer
+  in the cycle in which it arrives, within the 573.1 ps inside budget of the
+  ``l2_`` ports.
 
 The measured slack of each mode and corner is given in the run records.
 
@@ -955,11 +1256,11 @@ or move cells, within the limits in the following table.
    * - Limit
      - Value
    * - instances changed, all rounds
-     - at most 4%, about 1,920 of 48,000
+     - at most 4%, about 2,950 of the 73,728 standard cells of the current placement
    * - SLVT cells
      - at most 32% of cells
    * - SLVT cells in the base revision
-     - at most 25%, leaving about 3,360 cells of headroom
+     - at most 25%, leaving 7% of the cells, about 5,160, of headroom
    * - local density on the execute and bank paths, base
      - below 70%
 
