@@ -158,3 +158,12 @@ ci-layout: ci-flow xcheck
 ci-early:
 	$(SIGNOFF) run signoff/rtm.toml --early $(BUILD_DIR)/3_1_global_place.odb \
 	  --out build/signoff/ci-early
+
+# ----------------------------------------------------------------------------
+# Global-route estimate of the placed design, outside CI
+# ----------------------------------------------------------------------------
+.PHONY: congestion
+
+congestion: $(BUILD_DIR)/3_place.odb
+	CONGESTION_DB=$< $(OPENROAD) $(FLOW_DIR)/congestion.tcl > $(BUILD_DIR)/logs/congestion.log
+	grep -A12 'Final congestion report' $(BUILD_DIR)/logs/congestion.log | tee $(BUILD_DIR)/reports/congestion.txt
