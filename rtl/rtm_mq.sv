@@ -371,10 +371,17 @@ module rtm_mq
   end
 
   always_ff @(posedge clk) begin
-    if (request_load) begin
+    if (!rst_n) begin
+      l2_req_write <= 1'b0;
+    end else if (request_load) begin
       l2_req_write <= head_writeback;
-      l2_req_addr  <= head_writeback ? {victim_tag[head_index], line[head_index][7:0]} : line[head_index];
-      l2_req_id    <= head;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_load) begin
+      l2_req_addr <= head_writeback ? {victim_tag[head_index], line[head_index][7:0]} : line[head_index];
+      l2_req_id   <= head;
     end
   end
 
