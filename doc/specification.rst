@@ -847,19 +847,29 @@ testbench's ``records_per_kcycle``, records accepted per 1,000 cycles.
      - Records a cycle
      - Squashes
    * - 4 (design)
-     - see runs/
-     - see runs/
-     - see runs/
+     - 1,445
+     - 1.45
+     - 28
    * - 8
-     - see runs/
-     - see runs/
-     - see runs/
+     - 1,423
+     - 1.42
+     - not recorded
    * - 12
-     - see runs/
-     - see runs/
-     - see runs/
+     - 1,438
+     - 1.44
+     - not recorded
 
-The requirement of 1.6 records a cycle applies at 4 entries.
+The figures come from the workload run (``+test=workload``, seed 1) on the RTL of
+commit edc6cf1. The runs at 8 and 12 entries used a copy of the RTL with the
+parameter default changed, because the testbench does not override
+parameters. The squash count at 4 entries is the ``SQUASHES`` counter over the
+measured window.
+
+The requirement of 1.6 records a cycle applies at 4 entries and is not met. In
+the measured window decode issues both slots in 2,487 of 3,598 cycles and waits
+439 cycles on squash holds, most of them for a full list of four records, so
+the fraction *f* above is far higher than the plan assumed. A larger queue does
+not help, since the list depth stays four. The figure stands as an open item.
 
 
 7. Clocks, resets and crossings
