@@ -54,6 +54,9 @@ Open, each listed in `signoff/pending` with its figure and reason:
   deck check of `signoff` is open. The design is not signed off.
 - Scan chains are not stitched, and no scan shift simulation exists yet.
 - No `[[crossing]]` entries are written yet for the crossings check.
+- The pipeline model checks the planned rules and edge timing. The RTL has since changed some of
+  them (parking under several entries, hold release, edge timing), and the model is not yet
+  rerun with the RTL's rules.
 
 ## Building and testing
 
