@@ -1654,6 +1654,7 @@ module rtm_tb;
     logic [31:0] old_value;
     logic [31:0] new_value;
     logic [31:0] value;
+    real         mon_period_ns;
 
     taint_registers();
     bench.working_lines(12, lines);
@@ -1706,6 +1707,25 @@ module rtm_tb;
                            0.2 + 1.0 * step, value, err));
       end
     end
+
+    // Slow monitor clock, so the acknowledge of a cut read can still be on its way
+    // when the next access starts
+    mon_period_ns = period_ns;
+    for (int slow = 0; slow < 3; slow++) begin
+      period_ns = 4.0 + 0.4 * slow;
+      for (int step = 0; step < 20; step++) begin
+        apb_with_reset(1, 1'b0, RegPolicy + 12'(4 * 60), 32'h0, 0.3 + 1.0 * step, 5.6, err, aborted,
+                       done_ns, reset_ns);
+        apb_transfer(1'b0, RegId, 32'h0, value, err, aborted);
+        if (err || aborted || value !== IdValue) begin
+          mismatch($sformatf("ID read after an APB reset in a read, clk_mon %0.1f ns: data %h, error %0d",
+                             period_ns, value, err));
+        end
+      end
+    end
+    period_ns = mon_period_ns;
+    cycles(4);
+
     apb_expect(RegPolicy + 12'(4 * 60), 32'h0000_05A5, "POLICY[60] after reads cut by APB resets");
     apb_write(RegPolicy + 12'(4 * 60), 32'h0);
     apb_write(RegPolicy + 12'(4 * 61), 32'h0);
