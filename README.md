@@ -34,7 +34,7 @@ come from the runs named in the last column (records in `runs/`).
 | Utilization, aspect | 52% start, about 2.2:1 | 57.6% placed, core 264.9 x 119.9 um | run 2026-12-21-place-2 |
 | Record accepted to trap, hit | at most 9 cycles | 9 | bench, commit 584d40b |
 | Sustained workload | at least 1,600 records per 1,000 cycles | 1,445 (open) | bench, commit 584d40b |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (four survivors listed as open) | `signoff --only mutants` in CI, commit 584d40b |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (three survivors listed as open) | `signoff --only mutants`, commit f43bf17 |
 | Coverage | 90% lines and branches | 99.9% lines, 99.8% branches | `signoff --only coverage`, commit 205581c |
 | Static IR drop | 3% per rail at SS | not yet run | open |
 | Scan | 16 chains by domain | flops swapped, chains not yet stitched | open |
