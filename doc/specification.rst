@@ -555,11 +555,11 @@ requests to one line in acceptance order (interface specification, Section
 ----------
 
 The L2 answers a read with one 256-bit beat tagged with the entry number, and
-responses may return in any order across entries. The beat is written into the
-entry's line buffer, and the entry is woken at the edge that accepts the
-response. A record that parks in the entry at that same edge is replayed with
-the others. A miss that reaches execute after that edge finds the entry woken
-and is squashed (Section 5.3).
+responses may return in any order across entries. The response is registered
+at the edge that accepts it. At the next edge the beat is written into the
+entry's line buffer and the entry is woken. A record that parks in the entry
+at that same edge is replayed with the others. A miss that reaches execute
+after that edge finds the entry woken and is squashed (Section 5.3).
 
 5.7 Replay
 ----------
@@ -1243,9 +1243,12 @@ The paths to watch are these:
   the 27-bit compare, the 64-bit way select and the overlay.
 * The crossbar and return wires are about 120 um long each and cross the ring
   channel.
-* The L2 response is decoded into the write enables of a 256-bit line buffer
-  in the cycle in which it arrives, within the 573.1 ps inside budget of the
-  ``l2_`` ports.
+* The L2 response is registered at the port and decoded into the write
+  enables of the 256-bit line buffers in the next cycle. Decoding it in the
+  cycle of arrival, within the 573.1 ps inside budget of the ``l2_`` ports,
+  missed by 57 ps at the line buffers and by 172 ps at their clock gates once
+  the clock tree was built, since the gates are clocked ahead of the
+  registers.
 
 The measured slack of each mode and corner is given in the run records.
 

@@ -397,9 +397,30 @@ module rtm_mq
   // Responses to entries that are not waiting for their read are dropped
   assign l2_rsp_ready = 1'b1;
 
+  // The response is registered at the port, so that the id decode and the line
+  // buffer write enables get a whole cycle instead of what the port budget leaves.
+  logic                    rsp_valid;
+  logic [LineWidth-1:0]    rsp_data;
+  logic [EntryIdWidth-1:0] rsp_id;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_valid <= 1'b0;
+    end else begin
+      rsp_valid <= l2_rsp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (l2_rsp_valid) begin
+      rsp_data <= l2_rsp_data;
+      rsp_id   <= l2_rsp_id;
+    end
+  end
+
   always_comb begin
     for (int e = 0; e < Entries; e++) begin
-      response_vec[e] = l2_rsp_valid && l2_rsp_id == EntryIdWidth'(e) && settled[e] && read_accepted[e];
+      response_vec[e] = rsp_valid && rsp_id == EntryIdWidth'(e) && settled[e] && read_accepted[e];
     end
   end
 
@@ -685,7 +706,7 @@ module rtm_mq
         if (readout_finish_vec[e]) begin
           line_data[e][64*w +: 64] <= ro_data[line[e][1:0]][64*w +: 64];
         end else if (response_vec[e]) begin
-          line_data[e][64*w +: 64] <= l2_rsp_data[64*w +: 64];
+          line_data[e][64*w +: 64] <= rsp_data[64*w +: 64];
         end else if (store1) begin
           line_data[e][64*w +: 64] <= merge_data[1];
         end else if (store0) begin
