@@ -2326,6 +2326,108 @@ module rtm_tb;
   endtask
 
   // ==========================================================================
+  // Three stores to one bank, the third while the second is on its way
+  // ==========================================================================
+
+  // Every pair looks up the bank, so the buffer drains only in a cycle that decode holds. The
+  // second store follows the first by 2 to 6 pairs, and the third comes when the first is in the
+  // buffer and the second is still in the pipeline, which the window must hold back.
+  task automatic review_store_window();
+    logic [39:0] stored;
+    logic [39:0] other;
+    logic [39:0] target [3];
+    int          position [3];
+    int          slot;
+
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int second = 2; second <= 6; second++) begin
+        for (int third = 8; third <= second + 6; third++) begin
+          stored = bench.tag_byte(bench.new_tag(), 12, bank);
+          other  = bench.tag_byte(bench.new_tag(), 13, bank);
+          bench.preload_line(stored[39:5], InitSet);
+          bench.preload_line(other[39:5], InitSet);
+
+          // Tainted bytes in three words, which the stores clear, so a lost store traps
+          for (int k = 0; k < 3; k++) begin
+            target[k] = stored + 40'(8 * k + $urandom_range(7));
+            bench.set_taint(target[k], 1'b1);
+          end
+          bench.push1(bench.r_load(40, stored));
+          bench.push1(bench.r_load(41, other));
+          wait_idle();
+          position = '{0, second, third};
+
+          for (int i = 0; i < third + 10; i++) begin
+            slot = -1;
+            for (int k = 0; k < 3; k++) begin
+              if (i == position[k]) begin
+                slot = k;
+              end
+            end
+            if (slot >= 0) begin
+              bench.push(bench.r_store((slot == 1) ? 62 : 61, target[slot]), bench.r_union(42, 61, 62));
+            end else begin
+              bench.push(bench.r_load(43 + i % 3, other + 40'($urandom_range(31))), bench.r_union(46, 62, 61));
+            end
+          end
+          for (int k = 0; k < 3; k++) begin
+            bench.push(bench.r_load(47 + k, target[k]), bench.r_check(47 + k));
+          end
+          wait_idle();
+        end
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Pair that parks in two entries and shares a register of slot 0
+  // ==========================================================================
+
+  // Slot 0 reads registers pending under the first and the middle entry, so it parks in the middle
+  // one and moves its sources there. Slot 1 reads or writes slot 0's rs1 and also waits on the last
+  // entry, and a younger record writes that register. When the last line returns before the middle
+  // one, slot 0 reads the younger value unless slot 1 is read again and parks behind it.
+  task automatic review_pair_share();
+    logic [39:0] first;
+    logic [39:0] middle;
+    logic [39:0] last;
+    record_t     partner;
+
+    for (int share = 0; share < 3; share++) begin
+      for (int order = 0; order < 2; order++) begin
+        first  = bench.tag_byte(bench.new_tag(), 15, 0, 0, $urandom_range(7));
+        middle = bench.tag_byte(bench.new_tag(), 15, 1, 1, $urandom_range(7));
+        last   = bench.tag_byte(bench.new_tag(), 15, 2, 2, $urandom_range(7));
+        bench.preload_line(first[39:5], InitRandom);
+        bench.preload_line(middle[39:5], InitRandom);
+        bench.preload_line(last[39:5], InitRandom);
+
+        // A clean byte under a tainted younger write, so a stale source traps
+        bench.set_taint(first, 1'b0);
+        l2.line_delay[first[39:5]]  = 16;
+        l2.line_delay[middle[39:5]] = (order == 0) ? 60 : 30;
+        l2.line_delay[last[39:5]]   = (order == 0) ? 30 : 60;
+
+        // Entries allocated in the order first, middle, last
+        bench.push1(bench.r_load(1, first));
+        bench.push1(bench.r_load(2, middle));
+        bench.push1(bench.r_load(3, last));
+        case (share)
+          0:       partner = bench.r_union(5, 1, 3);
+          1:       partner = bench.r_union(5, 3, 1);
+          default: partner = bench.r_union(1, 3, 60);
+        endcase
+        bench.push(bench.rec(ClsCopy, 4, 1, 2), partner);
+        bench.push1(bench.r_imm(1, bench.tag_value(1)));
+        bench.push(bench.r_check(4), bench.r_check(5));
+        bench.push1(bench.r_check(1));
+        wait_idle();
+        l2.line_delay.delete();
+      end
+    end
+  endtask
+
+  // ==========================================================================
   // review: directed cases of the design review table
   // ==========================================================================
   task automatic test_review();
@@ -2420,6 +2522,8 @@ module rtm_tb;
     review_fill_edge(0);
     review_fill_edge(3);
     review_two_entries();
+    review_store_window();
+    review_pair_share();
 
     // Short monitor reset while an APB access waits
     errors_seen = 0;
