@@ -12,6 +12,8 @@ RTL_DIR     := $(ROOT)/rtl
 BUILD_DIR   ?= $(ROOT)/build/rtm
 
 include $(FLOW_DIR)/config.mk
+include $(FLOW_DIR)/backend.mk
+include $(FLOW_DIR)/final.mk
 
 RTL_FILES   ?= $(RTL_DIR)/rtm_pkg.sv $(filter-out $(RTL_DIR)/rtm_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 SDC_FILE    ?= $(FLOW_DIR)/rtm.sdc
@@ -24,7 +26,9 @@ export FLOW_DIR BUILD_DIR RTL_FILES SDC_FILE MQ_ENTRIES PLATFORM_DIR TECH_LEF CE
        MACRO_LIBS SLOW_LIBS FAST_LIBS DFF_LIB TRACKS_TCL RC_TCL DONT_USE_CELLS CLOCK_PS ICG_CELL \
        GATE_CELL GATE_MIN_FLOPS TIE_HI TIE_LO BUFFER_CELL CORE_UTILIZATION CORE_ASPECT CORE_MARGIN \
        BANK_COLUMN TAG_CHANNEL MACRO_HALO RING_CHANNEL_MIN THREADS TAP_CELL TAP_DISTANCE \
-       PLACE_DENSITY MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER SCAN_CHAINS
+       PLACE_DENSITY MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER SCAN_CHAINS CTS_START CTS_ROOT_BUFFER \
+       CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE SETUP_MARGIN_PS \
+       HOLD_MARGIN_PS ROUTE_THREADS
 
 # ----------------------------------------------------------------------------
 # Content keys: a stage reruns when the text of its inputs or settings changes
@@ -42,7 +46,7 @@ define run
 	/usr/bin/time -f '%e' -o $(BUILD_DIR)/logs/$(1).seconds $(2) > $(BUILD_DIR)/logs/$(1).log
 endef
 
-.PHONY: FORCE synth floorplan place images summary checks ci-flow clean-rtm
+.PHONY: FORCE synth floorplan place scan cts route images summary checks ci-flow clean-rtm
 FORCE:
 
 SYNTH_INPUTS     = $(RTL_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/icg_map.v $(FLOW_DIR)/config.mk
@@ -51,6 +55,12 @@ FLOORPLAN_INPUTS = $(BUILD_DIR)/1_synth.v $(FLOW_DIR)/load.tcl $(FLOW_DIR)/floor
 PLACE_INPUTS     = $(BUILD_DIR)/2_floorplan.odb $(SDC_FILE) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/place.tcl \
                    $(FLOW_DIR)/paths.tcl $(FLOW_DIR)/config.mk
 REPAIR_INPUTS    = $(BUILD_DIR)/3_1_global_place.odb $(FLOW_DIR)/place_repair.tcl $(FLOW_DIR)/paths.tcl
+SCAN_INPUTS      = $(BUILD_DIR)/3_place.odb $(FLOW_DIR)/scan_stitch.tcl
+CTS_INPUTS       = $(BUILD_DIR)/$(CTS_START).odb $(SDC_FILE) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/paths.tcl \
+                   $(FLOW_DIR)/backend.mk
+GRT_INPUTS       = $(BUILD_DIR)/4_cts.odb $(SDC_FILE) $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/paths.tcl \
+                   $(FLOW_DIR)/backend.mk
+DRT_INPUTS       = $(BUILD_DIR)/5_1_global_route.odb $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/backend.mk
 
 $(BUILD_DIR)/synth.key: FORCE
 	$(call key,synth,$(SYNTH_INPUTS),$(MQ_ENTRIES))
@@ -60,6 +70,14 @@ $(BUILD_DIR)/place.key: $(BUILD_DIR)/2_floorplan.odb FORCE
 	$(call key,place,$(PLACE_INPUTS),)
 $(BUILD_DIR)/repair.key: $(BUILD_DIR)/3_1_global_place.odb FORCE
 	$(call key,repair,$(REPAIR_INPUTS),)
+$(BUILD_DIR)/scan.key: $(BUILD_DIR)/3_place.odb FORCE
+	$(call key,scan,$(SCAN_INPUTS),)
+$(BUILD_DIR)/cts.key: $(BUILD_DIR)/$(CTS_START).odb FORCE
+	$(call key,cts,$(CTS_INPUTS),)
+$(BUILD_DIR)/grt.key: $(BUILD_DIR)/4_cts.odb FORCE
+	$(call key,grt,$(GRT_INPUTS),)
+$(BUILD_DIR)/drt.key: $(BUILD_DIR)/5_1_global_route.odb FORCE
+	$(call key,drt,$(DRT_INPUTS),)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -92,6 +110,35 @@ $(BUILD_DIR)/3_1_global_place.odb: $(BUILD_DIR)/place.key
 
 $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/repair.key
 	$(call run,3_2_place_repair,$(OPENROAD) $(FLOW_DIR)/place_repair.tcl)
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+scan: $(BUILD_DIR)/3_4_scan.odb
+
+$(BUILD_DIR)/3_4_scan.odb: $(BUILD_DIR)/scan.key
+	$(call run,3_4_scan,$(OPENROAD) $(FLOW_DIR)/scan_stitch.tcl)
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+cts: $(BUILD_DIR)/4_cts.odb
+
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/cts.key
+	$(call run,4_cts,$(OPENROAD) $(FLOW_DIR)/cts.tcl)
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+ROUTE_OPENROAD ?= openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
+
+route: $(BUILD_DIR)/5_route.odb
+
+$(BUILD_DIR)/5_1_global_route.odb: $(BUILD_DIR)/grt.key
+	$(call run,5_1_global_route,$(OPENROAD) $(FLOW_DIR)/global_route.tcl)
+
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/drt.key
+	$(call run,5_2_detail_route,$(ROUTE_OPENROAD) $(FLOW_DIR)/detail_route.tcl)
 
 # ----------------------------------------------------------------------------
 # Pictures
@@ -136,6 +183,7 @@ clean-rtm:
 # ----------------------------------------------------------------------------
 include models/model.mk
 include scripts/xcheck.mk
+include scripts/scan.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration: function checks and the flow side by side
@@ -158,6 +206,24 @@ ci-layout: ci-flow xcheck
 ci-early:
 	$(SIGNOFF) run signoff/rtm.toml --early $(BUILD_DIR)/3_1_global_place.odb \
 	  --out build/signoff/ci-early
+
+# ----------------------------------------------------------------------------
+# Sign-off: the whole run, then the project's own checks on the final layout
+# ----------------------------------------------------------------------------
+# Every part runs, whatever an earlier one gave, and any failure fails the target.
+SIGNOFF_OUT ?= build/signoff/rtm
+
+.PHONY: signoff
+
+signoff: $(BUILD_DIR)/6_final.odb
+	@mkdir -p $(BUILD_DIR)/reports
+	status=0; \
+	$(SIGNOFF) run signoff/rtm.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) | tee $(BUILD_DIR)/reports/signoff.txt || status=1; \
+	$(PYTHON) $(FLOW_DIR)/signoff_summary.py $(SIGNOFF_OUT)/report.json > $(BUILD_DIR)/reports/signoff_summary.txt || status=1; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD_DIR)/6_final.v || status=1; \
+	$(MAKE) xcheck || status=1; \
+	$(MAKE) layout-checks || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Global-route estimate of the placed design, outside CI

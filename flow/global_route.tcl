@@ -1,0 +1,57 @@
+# ============================================================================
+# global_route.tcl : global routing and repair on its parasitics
+# ============================================================================
+
+source $::env(FLOW_DIR)/load.tcl
+read_db $::env(BUILD_DIR)/4_cts.odb
+source $::env(FLOW_DIR)/setup.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+set report_dir $::env(BUILD_DIR)/reports
+source $::env(FLOW_DIR)/paths.tcl
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+# M2 loses most to pin access and the M1 rails' vias, so it keeps the most in reserve.
+set_global_routing_layer_adjustment M2 0.40
+set_global_routing_layer_adjustment M3-M7 0.25
+
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_clock_slack $report_dir/5_1_before_repair_slack.rpt
+
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 10 -setup_margin $::env(SETUP_MARGIN_PS)
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -repair_tns 100 -max_buffer_percent 5
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair.rpt
+check_placement -verbose
+global_connect
+
+write_db $::env(BUILD_DIR)/5_1_global_route.odb
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+report_clock_slack $report_dir/5_1_global_route_slack.rpt
+report_stage_paths $report_dir/5_1_global_route_stages.rpt
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $report_dir/5_1_global_route_paths.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $report_dir/5_1_global_route_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_1_global_route_electrical.rpt
+sta::redirect_file_begin $report_dir/5_1_global_route_summary.rpt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+sta::redirect_file_end
