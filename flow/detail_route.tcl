@@ -12,10 +12,9 @@ set report_dir $::env(BUILD_DIR)/reports
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
-# The guides come from the global route that the previous stage saved.
+# The guides come from the global route that the previous stage saved, and the layers
+# from set_routing_layers in setup.tcl.
 detailed_route \
-  -bottom_routing_layer M1 \
-  -top_routing_layer    $::env(MAX_LAYER) \
   -output_drc           $report_dir/5_2_route_drc.rpt \
   -drc_report_iter_step 5 \
   -verbose              1

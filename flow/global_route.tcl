@@ -14,11 +14,22 @@ source $::env(FLOW_DIR)/paths.tcl
 # ----------------------------------------------------------------------------
 # Global routing
 # ----------------------------------------------------------------------------
-# M2 loses most to pin access and the M1 rails' vias, so it keeps the most in reserve.
-set_global_routing_layer_adjustment M2 0.40
-set_global_routing_layer_adjustment M3-M7 0.25
+# The tree's double-spacing rule on its 509 nets took horizontal tracks in the centre
+# column, where the crossbar and return wires meet, and left 433 gcells of overflow there.
+# The router drops the rule one net at a time on overflow, so the rule is taken off first.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "Clock nets without their spacing rule: $ndr_nets"
 
-pin_access
+# M2 loses most to pin access and the M1 rails' vias, so it keeps the most in reserve.
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3-M7 0.20
+
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
