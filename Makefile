@@ -197,7 +197,7 @@ ci:
 	$(MAKE) -j2 ci-function ci-layout
 
 ci-function:
-	$(SIGNOFF) run signoff/rtm.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
+	$(SIGNOFF) run signoff/rtm.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/ci-function
 
 ci-layout: ci-flow xcheck

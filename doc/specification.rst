@@ -101,6 +101,10 @@ table, one module per file.
    * - ``rtm_sram_fifo``, ``rtm_sram_data``, ``rtm_sram_tag``
      - SRAM macro wrappers
 
+The RTL is frozen at commit 345d48a, the last change that the first full
+layout pass called for. A later RTL change needs a reason from a report, a
+review or a failing test, stated in its commit message.
+
 
 2. Records and policies
 =======================
@@ -1000,13 +1004,14 @@ macro area is derived in the following table.
 
 The floorplan script measures the cell area of the synthesized netlist and
 sizes the core from it. The row count is rounded to 4 modulo 8, so that the
-macros placed flush with the north edge keep their pins on M4 tracks. At 4
-entries the current netlist has 66,313 cells of 9,083.0 um\ :sup:`2`, so the
-core needs (9,083.0 + 7,256.5) / 0.52 = 31,422 um\ :sup:`2`. This gives 444
-rows of 0.27 um, a height of 119.88 um and a width of 262.12 um (2.19:1). A
-margin of 2.16 um on each side makes the die 266.4 x 124.2 um. Taps and end
-caps, the scan flops and the repair buffers bring the placed utilization to
-58%. The outline is fixed at RTL freeze.
+macros placed flush with the north edge keep their pins on M4 tracks. The RTL
+is frozen at commit 345d48a. At 4 entries its netlist has 67,738 cells of
+9,359.1 um\ :sup:`2`, so the core needs (9,359.1 + 7,256.5) / 0.52 =
+31,953 um\ :sup:`2`. This gives 444 rows of 0.27 um, a height of 119.88 um and
+a width of 266.544 um (2.22:1). A margin of 2.16 um on each side makes the die
+270.864 x 124.2 um, or 33,641 um\ :sup:`2`. This outline is fixed. Taps and
+end caps, the scan flops and the repair buffers bring the placed utilization
+to 58%, and the hold buffers of the clock tree stage to 62%.
 
 The arrangement is shown below.
 
