@@ -4,7 +4,8 @@ Lyddite-RTM runs
 
 Each run that decided something has a record in this folder. The table gives the stage that each
 run reached and its main figures at the slow corner for clk_mon (setup), with the global-route
-overflow where it was estimated. Hold, DRC and IR drop are not yet measured by any run.
+overflow where it was estimated. No run has yet reached a routed database, so no IR drop or deck
+result exists.
 
 .. list-table::
    :header-rows: 1
@@ -36,3 +37,12 @@ overflow where it was estimated. Hold, DRC and IR drop are not yet measured by a
      - 0 (adjustment 0.25)
      - not run
      - 18,291 (cells and macros)
+   * - 2026-12-21-route-1
+     - 345d48a (RTL), 4b61b41 (flow)
+     - global routing; detailed routing stopped in its second iteration
+     - -79.7 (global route)
+     - -0.13
+     - -49.1 ps, 1,447 endpoints (global route)
+     - 0 (M2 0.30, M3 to M7 0.20)
+     - 47,077 after the first iteration
+     - 19,931 (cells and macros)
