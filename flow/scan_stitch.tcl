@@ -242,7 +242,8 @@ foreach inst $scan_flops {
   if {[dict exists $follower $name]} {
     lappend members [dict get $follower $name]
   }
-  dict lappend units [dict get $domain_of $name] [concat [center $inst] [list $members]]
+  set clock_net [[$inst findITerm CLK] getNet]
+  dict lappend units [dict get $domain_of $name] [concat [center $inst] [list $members [$clock_net getName]]]
 }
 
 proc flop_count {units} {
@@ -277,13 +278,37 @@ proc serpentine {units upward} {
   return $result
 }
 
+# Flops behind one clock gate, or on the ungated tree, keep together in a chain, so that
+# neighbours share a branch of the tree. Between branches the tree's skew needs a hold buffer
+# on nearly every shift path. Groups follow each other by their mean height.
+proc grouped_serpentine {units upward} {
+  set groups {}
+  foreach unit $units {
+    dict lappend groups [lindex $unit 3] $unit
+  }
+  set keyed {}
+  dict for {clock_net members} $groups {
+    set sum 0.0
+    foreach unit $members {
+      set sum [expr {$sum + [lindex $unit 1]}]
+    }
+    lappend keyed [list [expr {$sum / [llength $members]}] $members]
+  }
+  set order [expr {$upward ? "-increasing" : "-decreasing"}]
+  set result {}
+  foreach group [lsort -real -index 0 $order $keyed] {
+    lappend result {*}[serpentine [lindex $group 1] $upward]
+  }
+  return $result
+}
+
 # Each chain takes a strip of the domain in x. It climbs the west half of its strip and comes
 # back down the east half, so both ends lie at the south edge with the scan ports.
 proc strip_order {units} {
   set sorted [lsort -real -index 0 $units]
   set half [expr {[llength $sorted] / 2}]
-  set order [concat [serpentine [lrange $sorted 0 [expr {$half - 1}]] 1] \
-                    [serpentine [lrange $sorted $half end] 0]]
+  set order [concat [grouped_serpentine [lrange $sorted 0 [expr {$half - 1}]] 1] \
+                    [grouped_serpentine [lrange $sorted $half end] 0]]
   set flops {}
   foreach unit $order {
     lappend flops {*}[lindex $unit 2]
