@@ -26,9 +26,11 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "Clock nets without their spacing rule: $ndr_nets"
 
-# M2 loses most to pin access and the M1 rails' vias, so it keeps the most in reserve.
-set_global_routing_layer_adjustment M2 0.30
-set_global_routing_layer_adjustment M3-M7 0.20
+# M2 loses most to pin access and the M1 rails' vias, so it keeps the most in reserve. At
+# 0.30 on M2 detailed routing met 28,832 violations there in its first iteration.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.20
 
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
 

@@ -87,7 +87,9 @@ The design at each point:
   at that commit.
 * The stock tree with clusters of 20 sinks left the summed hold violation at 109 ns after the
   tree. Clusters of 12 within 25 um took it to 84 ns and the clk_fab skew from 233 ps to 170 ps,
-  and were kept. Hold repair then needed 9,377 buffers, most of them on shift paths.
+  and were kept. Hold repair then needed 9,377 buffers. Of the register pins that they end
+  on, 4,601 are scan inputs and 848 are data inputs, so shift paths between flops on different
+  leaf nets of the tree cause most of them.
 * With the tree's double-spacing rule and an M2 adjustment of 0.40, global routing left 433
   gcells of horizontal overflow in the centre column and dropped the rule one net a round. The
   rule is now taken off before routing and M2 is adjusted by 0.30, which routes with no
@@ -99,8 +101,47 @@ The design at each point:
   4,270 short, 3,096 end-of-line and 4,670 recheck violations there. M2 carries 177,158 um of
   the 955,061 um of wire.
 
-3. Next run
+3. Trials after the run
+=======================
+
+Two changes were tried on the same placement, up to global routing, in a scratch build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run route-1
+     - Chains by clock branch, M2 adjustment 0.50, M3 0.30
+   * - Hold buffers from the tree stage
+     - 9,377
+     - 3,943
+   * - Utilisation after the tree stage
+     - 62%
+     - 61%
+   * - clk_mon setup after the tree stage
+     - +17.8 ps
+     - +17.7 ps
+   * - Global-route overflow
+     - 0 (7 rounds)
+     - 0 (15 rounds)
+   * - M2 demand at global route (tracks)
+     - 353,509
+     - 281,080
+   * - Shift wire per chain
+     - about 1,800 um
+     - 3,300 to 9,000 um
+   * - clk_mon setup at global route, before repair
+     - -73.4 ps, 7 endpoints
+     - -127.1 ps, 36 endpoints
+   * - Hold buffers of the repair at global route
+     - 862
+     - 467
+
+The chain order was committed in adc470a and the adjustments in the commit that follows it.
+
+4. Next run
 ===========
 
-Global routing keeps more of M2 in reserve, the centre column gets more room, and timing and
-clock slew are repaired on the routed database by a scripted ECO before fill and the GDS.
+The next run starts from the chain order and the adjustments of the trials, and detailed
+routing gets the whole machine. Timing and clock slew are then repaired on the routed database
+by a scripted ECO, ahead of fill and the GDS.

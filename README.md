@@ -64,7 +64,13 @@ Open, each listed in `signoff/pending` with its figure and reason. The design is
   open.
 - At global route the incremental rerouting of clock nets took hold at the fast corner to
   -49.1 ps (1,447 endpoints) and left 158 register clock pins over 60 ps of slew at the slow
-  corner. A scripted ECO on the routed database is the planned repair.
+  corner. A scripted ECO on the routed database is the planned repair; it is not written yet.
+- Since the run, the scan chains keep the flops of each clock branch together, which cut the
+  tree stage's hold buffers from 9,377 to 3,943, and global routing keeps half of M2 in reserve
+  (0.50, against 0.30), which cut M2 demand from 353,509 to 281,080 tracks with no overflow.
+  Before its repair, global routing of that trial gave clk_mon -127.1 ps setup (36 endpoints),
+  against -73.4 ps in the run. Neither change has been through detailed routing yet (run record
+  2026-12-21-route-1, section 3).
 - The sustained workload gives 1,442 records per 1,000 cycles against 1,600. Three attempts missed
   the goal; decode waits on squash holds for a full four-record parked list.
 - The pipeline model checks the planned rules and edge timing. The RTL has since changed some of
