@@ -21,4 +21,7 @@ HOLD_MARGIN_PS        = 5
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-ROUTE_THREADS         = 8
+# Detailed routing runs alone at the end of the flow, so it takes 12 of the machine's
+# 15 cores; at 8 threads the first iteration took 48 min and peaked at 29 GB (run
+# 2026-12-21-route-1). The count is fixed so that runs repeat exactly.
+ROUTE_THREADS         = 12
