@@ -652,7 +652,8 @@ Two Murphi models check the L2 message protocol and the lookup, store-buffer,
 parking and replay pipeline. ``make model`` runs both outside CI, with rumur
 and its C output built with ``-O2 -mcx16``, on 4 threads with a limit of 300 s
 each. It fails on an error, on a cover point that is never reached and on the
-time limit. The models are listed in the following table.
+time limit. The models are listed in the following table. Its run times were
+measured on 3 threads, with detailed routing sharing the machine.
 
 .. list-table::
    :header-rows: 1
@@ -667,22 +668,42 @@ time limit. The models are listed in the following table.
      - ownership, data and order of line reads and write-backs, a message that the receiver's state does not expect, every entry retires and the port drains (liveness), stuck states
      - 2 entries, one set of 2 ways, 3 lines, 1-bit lines, lists of 2 records, L2 queue of 2
      - 2,413,538
-     - 55 to 69 s
+     - 75 s
    * - ``models/pipeline.m``
-     - every record takes effect exactly once in program order with the tags of a sequential execution, forwarding, scoreboard, ownership of reserved ways, deadlock (stuttering), at most 2 squashes of one record
-     - 4 records in 2 pairs, one bank with one set of 2 ways, 3 lines, 2 registers, 2 entries with lists of 2, buffer of 2, history of 4, window of 7
-     - 5,611,091
-     - 42 to 46 s
+     - every record takes effect exactly once in program order with the tags of a sequential execution, forwarding, scoreboard, replay order, ownership of reserved ways, no readout while a store to the victim is in flight, deadlock (stuttering), at most 3 squashes of one record
+     - 4 records in 2 pairs, one bank with one set of 2 ways, 3 lines, 2 registers, 2 entries with lists of 3, buffer of 2, history of 4, window of 7
+     - 7,579,850
+     - 75 to 95 s
 
-``make model`` takes about 2 min 20 s, depending on the load of the machine.
-The message model has 5 cover points and the pipeline model 20, which reach
-every squash cause that the model can reach, joins, register and lane-1 parks,
-two-record replays, a replay slot in a squash cycle, a join at the wake edge,
-forwarding from the history and the buffer, a readout blocked by a buffered
-store, a write-back ahead of a read of its line, out-of-order responses, and a
-read queued behind its line's write-back. Each property was seen to fail once
-on a mutated copy of its model. No counterexample against the rules of the
-design was found at these sizes.
+``make model`` took about 3 min 15 s on 3 threads, depending on the load of the machine.
+
+The message model has 5 cover points. They reach the squashes for a woken
+entry, a full list and a full queue, out-of-order responses, and a read queued
+behind its line's write-back. The pipeline model has 31 cover points, which
+reach the following:
+
+* every squash cause that the model can reach,
+* joins, parks of hits and moves for a register, lane-1 parks, a store that
+  misses with a pending source, and a record parked under the younger of two
+  entries, which is then replayed,
+* two-record replays, a list replayed in two slots, a younger entry woken
+  before the older one has replayed, a replay slot in a squash cycle and a join
+  at the wake edge,
+* forwarding from the store history and from the store buffer,
+* a store that hits the victim before its valid bit clears, a store to the
+  victim buffered ahead of the readout request, a readout that waits for an
+  invalidation, and a write-back ahead of a read of the same line,
+* the decode holds for a re-read record and for buffer room, slot 0 issuing
+  while slot 1 is held, the pair split for a bank conflict, and a register hold
+  released at the last replay.
+
+Each property of the first versions was seen to fail once on a mutated copy of
+its model. On the current pipeline model, seven copies with one rule broken
+each fail: retirement 1 edge after the fill, the scoreboard cleared at the
+first replay or at the pick, a record parked under the oldest entry, a pick
+that ignores the order bits, a register hold released at the wake, and a
+readout requested at the 1st edge without the invalidation gap. No
+counterexample against the rules of the design was found at these sizes.
 
 The message model leaves out the following:
 
@@ -711,9 +732,8 @@ The pipeline model leaves out the following:
   register,
 * the trace input, skid buffer, admission, the FIFO pointers other than the
   read pointer, the acknowledge, ``trp_empty``, traps, counters and
-  configuration, with the FIFO read and D1 merged into one stage,
-* readouts and fills of several bank cycles, each of which takes one idle
-  cycle, and a monitor reset in mid-stream.
+  configuration, with the FIFO read and D1 merged into one stage, and a
+  monitor reset in mid-stream.
 
 The store window, the ``bank_need_idle`` hold and the store-buffer room are
 left to the testbench's directed cases.
@@ -739,33 +759,50 @@ until decode runs dry. The rule of Section 4 that counts such a readout as
 waiting work closes it, and the testbench's directed case checks that the
 write-back leaves soon after the bank asks for idle cycles.
 
-The model was also run with shorter delays, with the other rules unchanged, as
-listed in the following table. In its timing the victim is invalidated at the
-allocating edge, the readout may start at the 6th edge after it, and the entry
-retires at the 3rd edge after the edge at which its fill sets the way valid.
+The pipeline model runs at the design's timing (Sections 5.4 and 5.9). The
+victim is invalidated at the edge after the allocating edge, the readout is
+requested at the 8th edge and starts no earlier than the 4th edge after the
+bank's latest invalidation, and the entry retires at the 4th edge after the
+edge at which its fill sets the way valid. Each delay was lowered one edge at
+a time, with the others at their design values, until the model failed. The
+results are listed in the following table. The victim invalidation is not a
+parameter of the model and was not varied.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 12 14 52
+   :widths: 24 12 12 52
 
    * - Delay
-     - Model value
+     - Design value
      - Smallest passing
      - Failure at the next smaller value
-   * - readout after allocation
-     - 6 edges
-     - 5 edges
-     - the readout starts while a store that hit the victim way before its invalidation is still in the path-back register
+   * - readout request, with the invalidation gap
+     - 8th edge
+     - 1st edge
+     - none, the gap holds the readout back alone
+   * - gap after the bank's latest invalidation, with the request at the 8th edge
+     - 4 edges
+     - 0 edges
+     - none, the request holds the readout back alone
+   * - readout request, without the invalidation gap
+     - 8th edge
+     - 5th edge
+     - the readout starts while a store that hit the victim in the bank cycle of its invalidation is still in the path-back register, one edge before the store reaches the buffer (assertion "readout starts while a store to the victim way is in flight")
    * - retirement after the fill
-     - 3 edges
-     - 2 edges
-     - a lookup that read the bank before the fill misses, finds no entry and allocates a second entry for its line
+     - 4th edge
+     - 2nd edge
+     - a lookup whose bank cycle ends at the fill edge misses, reaches execute after the entry has retired and allocates a new entry for a line that is now valid (invariant "a line being fetched is not valid in the cache")
 
-Each delay therefore has one cycle of margin in the model's timing. The design
-invalidates the victim one edge later, requests the readout at the 8th edge and
-retires the entry at the 4th edge (Sections 5.4 and 5.9). The directed cases
-sit on the edges of these windows: stores to the victim way 1 to 4 cycles
-after the miss, and lookups of a line swept across its fill.
+Either delay of the readout holds it back on its own. The gap keeps the
+readout from starting before the 5th edge, which is the smallest passing
+request edge. With the request at the 1st edge, a gap of 3 edges fails in the
+same way as a request at the 4th edge without the gap. The readout therefore
+has three edges of margin, all of them in the request edge, and retirement has
+two. With the request at the 5th edge and the gap in place, no readout ever
+waits for an invalidation, so that cover point is not reached, although every
+property holds. The directed cases sit on the edges of these windows: stores
+to the victim way 1 to 4 cycles after the miss, and lookups of a line swept
+across its fill.
 
 The model fixes the rules that the plan left open, and the design states them
 where they belong: the victim choice, the reservation and the readout start in
@@ -773,21 +810,23 @@ Section 5.4, the bank cycle, the idle cycle, the buffer merge and drain order,
 the background priority and ``bank_need_idle`` in Section 4 and Section 5.1,
 the wake edge in Section 5.6, the replay order and words in Section 5.7,
 retirement in Section 5.9, the squash causes and hold masks in Section 5.3, and
-the replay token, issue group and hold release in Section 3. The model differs
-from the design in these points, and it has not been run with the design's
-version of them:
+the replay token, issue group and hold release in Section 3. The model follows
+the design's rules, apart from the rules that only a second bank or more
+entries reach, and with the following exceptions:
 
-* a record with registers pending under two entries is squashed, and the first
-  cause that applies sets the hold mask, which is released only by a
-  retirement,
-* a lane-1 record behind a parking lane 0 parks at once,
-* a way's reservation ends when the fill sets it valid,
-* ``replay_bubble`` stays high while more replay slots are wanted than tokens
-  are in flight, and lists replay in entry order without waiting for each
-  other,
-* decode holds both records of a pair whenever either must be held,
-* a store does not merge into a buffer entry that drains at the same edge,
-* the delays of the margin table above.
+* A record without a memory access has no line in the model. In the design,
+  its unused address field can match a woken entry's line and add that entry
+  to the hold mask of a register cause. That only adds a way to release the
+  hold, after which the record is at worst squashed once more.
+* A readout and a fill each take one idle bank cycle, and the fill sets the
+  way valid in its only cycle. No store can reach the victim way after the
+  first read of the readout, and every lookup of the line finds the entry busy
+  until the way is valid, so the further cycles only lengthen the wait.
+* The registers of the L2 port are left out. Their delay lies within the
+  model's free choice of the L2 response time, and the message model checks
+  the port.
+* Lists hold 3 records in place of 4. A list of 3 already takes two replay
+  slots and reaches the list-full squash.
 
 
 6. Throughput

@@ -3,20 +3,23 @@
 -- ============================================================================
 
 const
-  NumPairs     : 2;
-  NumRecords   : 4;
-  NumEntries   : 2;
-  NumWays      : 2;
-  NumLines     : 3;
-  NumRegs      : 2;
-  ListDepth    : 2;
-  HistoryDepth : 4;
-  WindowDepth  : 7;
-  BufferDepth  : 2;
-  ReadoutDelay : 6;
-  RetireDelay  : 3;
-  StarveLimit  : 4;
-  MaxSquashes  : 2;
+  NumPairs      : 2;
+  NumRecords    : 4;
+  NumEntries    : 2;
+  NumWays       : 2;
+  NumLines      : 3;
+  NumRegs       : 2;
+  ListDepth     : 3;
+  HistoryDepth  : 4;
+  WindowDepth   : 7;
+  BufferDepth   : 2;
+  RequestDelay  : 8;
+  InvalidateGap : 4;
+  RetireDelay   : 4;
+  StarveLimit   : 4;
+
+  -- behind a parking lane 0, then under each of two woken entries in turn
+  MaxSquashes   : 3;
 
 type
   Rec         : 1..NumRecords;
@@ -72,13 +75,15 @@ type
     value : Value;
   end;
 
-  -- Alloc covers the victim readout and the wait for the L2 port
-  EntryState : enum { Free, Alloc, WaitResp, Woken, FillWait, Retiring };
+  -- Alloc covers the victim readout and the wait for the L2 port, Retiring
+  -- the edge of the fill and the post-fill count
+  EntryState : enum { Free, Alloc, WaitResp, Woken, Replay, FillWait, Retiring };
 
   ParkedRecord : record
     rec       : Rec;
     src_value : Value;
     mem_value : Value;
+    ordered   : boolean;
   end;
 
   EntryRecord : record
@@ -86,7 +91,8 @@ type
     line       : Line;
     way        : Way;
     readout    : boolean;
-    age        : 0..ReadoutDelay;
+    requested  : boolean;
+    age        : 0..RequestDelay-1;
     writeback  : boolean;
     wb_line    : Line;
     wb_value   : Value;
@@ -94,7 +100,30 @@ type
     dirty      : boolean;
     list       : array [0..ListDepth-1] of ParkedRecord;
     count      : 0..ListDepth;
+    older      : EntryMask;
+    after      : EntryMask;
     delay      : 0..RetireDelay-1;
+  end;
+
+  -- park and squash decision of one lane, taken before either lane parks
+  Decision : record
+    miss          : boolean;
+    hit           : boolean;
+    alloc         : boolean;
+    parks         : boolean;
+    target        : EntryOrNone;
+    others        : EntryMask;
+    src_pending   : boolean;
+    depends       : boolean;
+    squash        : boolean;
+    mask          : EntryMask;
+    register_hold : boolean;
+    woken_cause   : boolean;
+    miss_woken    : boolean;
+    younger_cause : boolean;
+    store_cause   : boolean;
+    full_cause    : boolean;
+    queue_cause   : boolean;
   end;
 
   DecodeInput : record
@@ -113,14 +142,16 @@ var
   squashes   : array [Rec] of 0..MaxSquashes;
   next_leave : 1..NumRecords+1;
 
-  -- FIFO read and decode
-  read_ptr    : 0..NumPairs;
-  resume_slot : Slot;
-  d1          : DecodeInput;
-  hold        : boolean;
-  hold_mask   : EntryMask;
-  retired     : EntryMask;
-  window      : array [0..WindowDepth-1] of boolean;
+  -- FIFO read, D1 and decode
+  read_ptr      : 0..NumPairs;
+  resume_slot   : Slot;
+  fetch         : DecodeInput;
+  d1            : DecodeInput;
+  hold          : boolean;
+  hold_mask     : EntryMask;
+  hold_register : boolean;
+  retired       : EntryMask;
+  window        : array [0..WindowDepth-1] of boolean;
 
   -- stage registers (E4, E5, E6, E7)
   dec        : Stage;
@@ -129,30 +160,39 @@ var
   ret        : Stage;
 
   -- execute
-  rf            : array [Reg] of Value;
-  pending       : array [Reg] of boolean;
-  pending_entry : array [Reg] of Entry;
-  history       : array [0..HistoryDepth-1] of HistoryItem;
-  exe_out       : StoreWord;
-  path_back     : StoreWord;
-  squash_q      : boolean;
-  squash_rec    : Rec;
-  squash_mask   : EntryMask;
+  rf              : array [Reg] of Value;
+  pending         : array [Reg] of boolean;
+  pending_entry   : array [Reg] of Entry;
+  history         : array [0..HistoryDepth-1] of HistoryItem;
+  exe_out         : StoreWord;
+  path_back       : StoreWord;
+  squash_q        : boolean;
+  squash_rec      : Rec;
+  squash_mask     : EntryMask;
+  squash_register : boolean;
 
   -- bank with one set of two ways and one tag word per line
-  valid  : array [Way] of boolean;
-  lru    : Way;
-  tag    : array [Way] of Line;
-  dirty  : array [Way] of boolean;
-  data   : array [Way] of Value;
-  buffer : array [0..BufferDepth-1] of StoreWord;
-  starve : 0..StarveLimit;
+  valid            : array [Way] of boolean;
+  lru              : Way;
+  tag              : array [Way] of Line;
+  dirty            : array [Way] of boolean;
+  data             : array [Way] of Value;
+  buffer           : array [0..BufferDepth-1] of StoreWord;
+  starve           : 0..StarveLimit;
+  invalidate       : boolean;
+  invalidate_way   : Way;
+  since_invalidate : 0..InvalidateGap;
 
-  -- miss queue and L2
-  entry      : array [Entry] of EntryRecord;
-  order      : array [Entry] of Entry;
-  order_size : 0..NumEntries;
-  l2_mem     : array [Line] of Value;
+  -- miss queue, replay sequencer and L2
+  entry         : array [Entry] of EntryRecord;
+  order         : array [Entry] of Entry;
+  order_size    : 0..NumEntries;
+  retire_pulse  : EntryMask;
+  replay_active : boolean;
+  replay_entry  : Entry;
+  replay_second : boolean;
+  bubbles       : array [0..2] of boolean;
+  l2_mem        : array [Line] of Value;
 
 -- ============================================================================
 -- Helpers
@@ -178,14 +218,24 @@ begin
   return stream[r].kind != Store;
 end;
 
-function woken(s : EntryState) : boolean;
+function busy(s : EntryState) : boolean;
 begin
-  return s = Woken | s = FillWait | s = Retiring;
+  return s != Free;
 end;
 
-function reserving(s : EntryState) : boolean;
+function woken(s : EntryState) : boolean;
 begin
-  return s = Alloc | s = WaitResp | s = Woken | s = FillWait;
+  return s = Woken | s = Replay | s = FillWait | s = Retiring;
+end;
+
+function replayed(s : EntryState) : boolean;
+begin
+  return s = FillWait | s = Retiring;
+end;
+
+function unfilled(s : EntryState) : boolean;
+begin
+  return busy(s) & s != Retiring;
 end;
 
 function line_entry(l : Line) : EntryOrNone;
@@ -208,9 +258,10 @@ begin
   return NumEntries;
 end;
 
+-- a way stays reserved until its entry retires
 function way_reserved(w : Way) : boolean;
 begin
-  return exists e : Entry do reserving(entry[e].state) & entry[e].way = w end;
+  return exists e : Entry do busy(entry[e].state) & entry[e].way = w end;
 end;
 
 -- unreserved invalid way first, then the least recently used unreserved way
@@ -237,6 +288,22 @@ begin
   return NumWays - 1 - w;
 end;
 
+-- the entry of a set whose other members were all allocated before it
+function youngest(m : EntryMask) : EntryOrNone;
+begin
+  for e : Entry do
+    if m[e] & (forall f : Entry do (m[f] & f != e) -> entry[e].older[f] end) then
+      return e;
+    end;
+  end;
+  return NumEntries;
+end;
+
+function any_of(m : EntryMask) : boolean;
+begin
+  return exists e : Entry do m[e] end;
+end;
+
 function buffer_count() : 0..BufferDepth;
 var n : 0..BufferDepth;
 begin
@@ -254,12 +321,6 @@ begin
   return exists i : 0..BufferDepth-1 do buffer[i].valid & buffer[i].way = w end;
 end;
 
-function readout_ready(e : Entry) : boolean;
-begin
-  return entry[e].state = Alloc & entry[e].readout & entry[e].age >= ReadoutDelay &
-         !buffer_holds_way(entry[e].way);
-end;
-
 function stage_empty(s : Stage) : boolean;
 begin
   return !s.token & !s.lane[0].valid & !s.lane[1].valid;
@@ -269,10 +330,11 @@ function all_done() : boolean;
 begin
   return generated = NumRecords & next_leave = NumRecords + 1 &
          (forall r : Rec do committed[r] end) &
-         read_ptr = NumPairs & !d1.valid & !squash_q &
+         read_ptr = NumPairs & !fetch.valid & !d1.valid & !squash_q &
          stage_empty(dec) & stage_empty(bank_stage) & stage_empty(bank_out) & stage_empty(ret) &
          (forall e : Entry do entry[e].state = Free end) &
-         buffer_count() = 0 & !exe_out.valid & !path_back.valid;
+         !replay_active & !bubbles[0] & !bubbles[1] & !bubbles[2] &
+         buffer_count() = 0 & !exe_out.valid & !path_back.valid & !invalidate;
 end;
 
 procedure clear_lane(var x : LaneState);
@@ -313,11 +375,28 @@ begin
   end;
 end;
 
+procedure clear_input(var x : DecodeInput);
+begin
+  x.valid := false;
+  undefine x.pair;
+  x.slot[0] := false;
+  x.slot[1] := false;
+end;
+
 procedure clear_parked(var p : ParkedRecord);
 begin
   undefine p.rec;
   undefine p.src_value;
   undefine p.mem_value;
+  p.ordered := false;
+end;
+
+procedure clear_list(e : Entry);
+begin
+  for i : 0..ListDepth-1 do
+    clear_parked(entry[e].list[i]);
+  end;
+  entry[e].count := 0;
 end;
 
 procedure clear_entry(e : Entry);
@@ -326,17 +405,20 @@ begin
   undefine entry[e].line;
   undefine entry[e].way;
   entry[e].readout := false;
+  entry[e].requested := false;
   entry[e].age := 0;
   entry[e].writeback := false;
   undefine entry[e].wb_line;
   undefine entry[e].wb_value;
   undefine entry[e].line_value;
   entry[e].dirty := false;
-  for i : 0..ListDepth-1 do
-    clear_parked(entry[e].list[i]);
-  end;
-  entry[e].count := 0;
+  clear_list(e);
+  clear_mask(entry[e].older);
+  clear_mask(entry[e].after);
   entry[e].delay := 0;
+  for f : Entry do
+    entry[f].older[e] := false;
+  end;
 end;
 
 procedure pop_order();
@@ -352,25 +434,141 @@ begin
 end;
 
 -- ============================================================================
--- Execute one pipeline record
+-- Park and squash decision of one pipeline record
 -- ============================================================================
 
-procedure execute_record(l : Lane; var squashed : boolean; var allocated : boolean;
-                         var cycle_store : HistoryItem; var eo_next : StoreWord);
+procedure decide(l : Lane; first_parks : boolean; first_target : EntryOrNone; var d : Decision);
+var
+  r           : Rec;
+  r0          : Rec;
+  rd_dep      : boolean;
+  rd_pending  : boolean;
+  pend        : EntryMask;
+  line_at     : EntryOrNone;
+  list_full   : boolean;
+  cause_ways  : boolean;
+begin
+  r := ret.lane[l].rec;
+  d.miss := is_mem(r) & !ret.lane[l].hit;
+  d.hit := is_mem(r) & ret.lane[l].hit;
+
+  -- lane 1 takes lane 0's rd from the bypass, not from the scoreboard
+  d.depends := false;
+  rd_dep := false;
+  if l = 1 & ret.lane[0].valid then
+    r0 := ret.lane[0].rec;
+    if writes_rd(r0) then
+      if reads_src(r) then
+        d.depends := stream[r].src = stream[r0].rd;
+      end;
+      if writes_rd(r) then
+        rd_dep := stream[r].rd = stream[r0].rd;
+      end;
+    end;
+  end;
+
+  -- scoreboard
+  clear_mask(pend);
+  d.src_pending := false;
+  rd_pending := false;
+  if reads_src(r) & !d.depends then
+    if pending[stream[r].src] then
+      d.src_pending := true;
+      pend[pending_entry[stream[r].src]] := true;
+    end;
+  end;
+  if writes_rd(r) & !rd_dep then
+    if pending[stream[r].rd] then
+      rd_pending := true;
+      pend[pending_entry[stream[r].rd]] := true;
+    end;
+  end;
+  d.depends := d.depends | rd_dep;
+
+  -- a miss parks in its line's entry, any other record in its youngest pending entry
+  line_at := NumEntries;
+  if is_mem(r) then
+    line_at := line_entry(stream[r].line);
+  end;
+  d.alloc := d.miss & line_at = NumEntries;
+  if d.alloc then
+    d.target := free_entry();
+  elsif d.miss then
+    if woken(entry[line_at].state) then
+      d.target := NumEntries;
+    else
+      d.target := line_at;
+    end;
+  else
+    d.target := youngest(pend);
+  end;
+  for f : Entry do
+    d.others[f] := pend[f] & f != d.target;
+  end;
+  d.parks := d.miss | d.src_pending | rd_pending;
+
+  -- squash causes
+  d.miss_woken := d.miss & line_at != NumEntries & woken(entry[line_at].state);
+  d.woken_cause := d.miss_woken | (exists f : Entry do pend[f] & woken(entry[f].state) end);
+  d.younger_cause := d.miss & !d.alloc &
+                     (exists f : Entry do
+                        d.others[f] & !(d.target != NumEntries & entry[d.target].older[f])
+                      end);
+  d.store_cause := !d.miss & stream[r].kind = Store & (d.src_pending | rd_pending);
+  d.queue_cause := d.alloc & free_entry() = NumEntries;
+  cause_ways := d.alloc & victim_way() = NumWays;
+
+  -- list occupancy, counting lane 0 when both park in one entry
+  list_full := false;
+  if d.target != NumEntries then
+    list_full := entry[d.target].count = ListDepth;
+    if l = 1 & first_parks & first_target = d.target & entry[d.target].count = ListDepth - 1 then
+      list_full := true;
+    end;
+  end;
+  d.full_cause := d.parks & list_full;
+
+  -- hold mask, the union over the causes
+  clear_mask(d.mask);
+  if d.woken_cause then
+    for f : Entry do
+      d.mask[f] := (pend[f] | f = line_at) & woken(entry[f].state);
+    end;
+  end;
+  if d.younger_cause | d.store_cause then
+    for f : Entry do
+      d.mask[f] := d.mask[f] | pend[f];
+    end;
+  end;
+  if d.full_cause then
+    d.mask[d.target] := true;
+  end;
+  if d.queue_cause then
+    for f : Entry do
+      d.mask[f] := true;
+    end;
+  end;
+  if cause_ways then
+    for f : Entry do
+      d.mask[f] := d.mask[f] | busy(entry[f].state);
+    end;
+  end;
+
+  d.register_hold := !d.miss_woken & !(d.miss & list_full) & !d.queue_cause & !cause_ways;
+  d.squash := d.woken_cause | d.younger_cause | d.store_cause | d.full_cause |
+              d.queue_cause | cause_ways;
+end;
+
+-- ============================================================================
+-- Park or commit one pipeline record
+-- ============================================================================
+
+procedure apply_record(l : Lane; d : Decision; var cycle_store : HistoryItem; var eo_next : StoreWord);
 var
   r         : Rec;
-  hit       : boolean;
-  miss      : boolean;
   store     : boolean;
   mem_value : Value;
-  touched   : EntryMask;
-  target    : EntryOrNone;
-  alloc     : boolean;
-  squash    : boolean;
-  mask      : EntryMask;
-  n         : 0..NumEntries+1;
-  park      : EntryOrNone;
-  e         : EntryOrNone;
+  e         : Entry;
   w         : WayOrNone;
   item      : ParkedRecord;
 begin
@@ -378,11 +576,9 @@ begin
   assert r = next_leave "record leaves execute out of program order";
   assert !committed[r] "record executes twice";
   store := stream[r].kind = Store;
-  hit := is_mem(r) & ret.lane[l].hit;
-  miss := is_mem(r) & !ret.lane[l].hit;
 
   -- memory word from own slot 0, store history or bank
-  if hit then
+  if d.hit then
     mem_value := ret.lane[l].word;
     for i := HistoryDepth-1 to 0 by -1 do
       if history[i].valid & history[i].line = stream[r].line then
@@ -395,137 +591,61 @@ begin
     end;
   end;
 
-  -- scoreboard
-  clear_mask(touched);
-  if reads_src(r) & pending[stream[r].src] then
-    touched[pending_entry[stream[r].src]] := true;
-  end;
-  if writes_rd(r) & pending[stream[r].rd] then
-    touched[pending_entry[stream[r].rd]] := true;
-  end;
+  if d.parks then
+    e := d.target;
 
-  -- park or squash decision
-  squash := false;
-  alloc := false;
-  target := NumEntries;
-  clear_mask(mask);
-
-  for f : Entry do
-    if touched[f] & woken(entry[f].state) then
-      cover true "squash: register pending under a woken entry";
-      squash := true;
-      mask[f] := true;
-    end;
-  end;
-
-  if !squash & miss then
-    e := line_entry(stream[r].line);
-    if e != NumEntries then
-      if woken(entry[e].state) then
-        cover true "squash: miss to a woken entry";
-        squash := true;
-        mask[e] := true;
-      else
-        target := e;
-      end;
-    elsif allocated then
-      squash := true;
-    elsif free_entry() = NumEntries then
-      cover true "squash: queue full";
-      squash := true;
-      for f : Entry do
-        mask[f] := true;
-      end;
-    elsif victim_way() = NumWays then
-      squash := true;
-      for f : Entry do
-        mask[f] := reserving(entry[f].state);
-      end;
-    else
-      alloc := true;
-    end;
-  end;
-
-  -- stores never park for a register reason
-  if !squash & store & (exists f : Entry do touched[f] & f != target end) then
-    cover true "squash: store source pending";
-    squash := true;
-    for f : Entry do
-      mask[f] := touched[f] & f != target;
-    end;
-  end;
-
-  -- pending under two entries
-  if !squash then
-    n := 0;
-    park := NumEntries;
-    for f : Entry do
-      if touched[f] | f = target then
-        n := n + 1;
-        park := f;
-      end;
-    end;
-    if alloc then
-      n := n + 1;
-    end;
-    if n >= 2 then
-      cover true "squash: pending under two entries";
-      squash := true;
-      for f : Entry do
-        mask[f] := touched[f] | f = target;
-      end;
-    elsif park != NumEntries & entry[park].count = ListDepth then
-      cover true "squash: list full";
-      squash := true;
-      mask[park] := true;
-    end;
-  end;
-
-  if squash then
-    assert squashes[r] < MaxSquashes "record squashed more often than it has causes";
-    squashes[r] := squashes[r] + 1;
-    squashed := true;
-    squash_rec := r;
-    squash_mask := mask;
-
-  elsif alloc | park != NumEntries then
-
-    -- reserve the victim and clear its valid bit at once
-    if alloc then
-      park := free_entry();
+    -- reserve the victim, whose valid bit clears at the next edge
+    if d.alloc then
       w := victim_way();
-      allocated := true;
-      entry[park].state := Alloc;
-      entry[park].line := stream[r].line;
-      entry[park].way := w;
-      entry[park].readout := valid[w];
-      entry[park].age := 1;
-      valid[w] := false;
-      order[order_size] := park;
+      entry[e].state := Alloc;
+      entry[e].line := stream[r].line;
+      entry[e].way := w;
+      entry[e].readout := valid[w];
+      entry[e].requested := false;
+      entry[e].age := 0;
+      for f : Entry do
+        entry[e].older[f] := f != e & busy(entry[f].state);
+        entry[f].older[e] := false;
+      end;
+      clear_mask(entry[e].after);
+      invalidate := true;
+      invalidate_way := w;
+      order[order_size] := e;
       order_size := order_size + 1;
     end;
 
-    -- park in program order
-    cover !alloc & miss "miss joins a waiting entry";
-    cover hit "hit parks for a register";
+    -- park in program order behind the older pending entries
+    cover !d.alloc & d.miss "miss joins a waiting entry";
+    cover d.hit "hit parks for a register";
     cover !is_mem(r) "register move parks";
     cover l = 1 & ret.lane[0].valid "lane 1 parks";
+    cover any_of(d.others) "record parks under the younger of two entries";
+    cover d.miss & store & d.src_pending "store that misses parks with a pending source";
     item.rec := r;
-    if reads_src(r) & !pending[stream[r].src] then
+    if reads_src(r) & !d.src_pending then
       item.src_value := rf[stream[r].src];
     else
       undefine item.src_value;
     end;
-    if hit then
+    if d.hit then
       item.mem_value := mem_value;
     else
       undefine item.mem_value;
     end;
-    entry[park].list[entry[park].count] := item;
-    entry[park].count := entry[park].count + 1;
+    item.ordered := any_of(d.others);
+    entry[e].list[entry[e].count] := item;
+    entry[e].count := entry[e].count + 1;
+    for f : Entry do
+      entry[e].after[f] := entry[e].after[f] | d.others[f];
+    end;
+
+    -- pending registers move to the parking entry
+    if d.src_pending then
+      pending_entry[stream[r].src] := e;
+    end;
     if writes_rd(r) then
       pending[stream[r].rd] := true;
-      pending_entry[stream[r].rd] := park;
+      pending_entry[stream[r].rd] := e;
     end;
     next_leave := next_leave + 1;
 
@@ -556,6 +676,86 @@ begin
 end;
 
 -- ============================================================================
+-- Execute the pipeline records of one cycle
+-- ============================================================================
+
+procedure execute_pair(var squashed : boolean; var cycle_store : HistoryItem; var eo_next : StoreWord);
+var
+  d      : array [Lane] of Decision;
+  r0     : Rec;
+  r1     : Rec;
+  shares : boolean;
+  first  : boolean;
+  sq     : Lane;
+begin
+  -- both decisions see the entries and scoreboard of the previous edge
+  first := false;
+  if ret.lane[0].valid then
+    decide(0, false, NumEntries, d[0]);
+    first := d[0].parks;
+  end;
+  if ret.lane[1].valid then
+    if first then
+      decide(1, true, d[0].target, d[1]);
+    else
+      decide(1, false, NumEntries, d[1]);
+    end;
+  end;
+
+  -- lane 1 causes that involve lane 0
+  if ret.lane[0].valid & ret.lane[1].valid then
+    r0 := ret.lane[0].rec;
+    r1 := ret.lane[1].rec;
+    if d[0].alloc & d[1].alloc then
+      d[1].squash := true;
+    end;
+    if d[1].depends & d[0].parks then
+      cover !d[0].squash & !d[1].squash "squash: lane 1 depends on a parking lane 0";
+      d[1].squash := true;
+    end;
+    shares := false;
+    if d[0].src_pending then
+      if reads_src(r1) then
+        shares := stream[r1].src = stream[r0].src;
+      end;
+      if writes_rd(r1) then
+        shares := shares | stream[r1].rd = stream[r0].src;
+      end;
+    end;
+    if d[0].parks & d[1].parks & d[0].target != d[1].target & shares then
+      cover !d[0].squash & !d[1].squash "squash: lane 1 shares a register that lane 0 moves";
+      d[1].squash := true;
+    end;
+  end;
+
+  squashed := false;
+  for ln : Lane do
+    if !squashed & ret.lane[ln].valid then
+      if d[ln].squash then
+        sq := ln;
+        squashed := true;
+      else
+        apply_record(ln, d[ln], cycle_store, eo_next);
+      end;
+    end;
+  end;
+
+  if squashed then
+    cover d[sq].woken_cause & !d[sq].miss_woken "squash: register pending under a woken entry";
+    cover d[sq].miss_woken "squash: miss to a woken entry";
+    cover d[sq].queue_cause "squash: queue full";
+    cover d[sq].store_cause "squash: store source pending";
+    cover d[sq].younger_cause "squash: joining miss pending under a younger entry";
+    cover d[sq].full_cause "squash: list full";
+    squash_rec := ret.lane[sq].rec;
+    assert squashes[squash_rec] < MaxSquashes "record squashed more often than it has causes";
+    squashes[squash_rec] := squashes[squash_rec] + 1;
+    squash_mask := d[sq].mask;
+    squash_register := d[sq].register_hold;
+  end;
+end;
+
+-- ============================================================================
 -- Execute one replayed record
 -- ============================================================================
 
@@ -567,6 +767,7 @@ var
 begin
   r := item.rec;
   assert !committed[r] "record executes twice";
+  cover item.ordered "record parked under two entries replays";
 
   if reads_src(r) then
     if isundefined(item.src_value) then
@@ -597,48 +798,56 @@ begin
   committed[r] := true;
 end;
 
-procedure replay_pair();
+-- Each replay slot takes the pair that the sequencer holds, the first two
+-- records of the list and then the rest
+procedure replay_take();
 var
-  e : EntryOrNone;
-  n : 0..ListDepth;
+  e     : Entry;
+  base  : 0..2;
+  n     : 0..ListDepth;
+  last  : boolean;
 begin
-  e := NumEntries;
-  for f : Entry do
-    if e = NumEntries & entry[f].state = Woken & entry[f].count > 0 then
-      e := f;
+  assert replay_active "replay slot without a replay pair";
+  e := replay_entry;
+  if replay_second then
+    base := 2;
+  else
+    base := 0;
+  end;
+  n := entry[e].count - base;
+  if n > 2 then
+    n := 2;
+  end;
+  last := replay_second | entry[e].count <= 2;
+  cover n = 2 "replay pair of two records";
+  cover replay_second "list replayed in two slots";
+  for i : 0..1 do
+    if i < n then
+      replay_record(e, entry[e].list[base + i]);
     end;
   end;
 
-  if e != NumEntries then
-    n := entry[e].count;
-    if n > 2 then
-      n := 2;
-    end;
-    cover n = 2 "replay pair of two records";
-    for i : 0..ListDepth-1 do
-      if i < n then
-        replay_record(e, entry[e].list[i]);
-      end;
-    end;
-    for i : 0..ListDepth-1 do
-      if i + n < entry[e].count then
-        entry[e].list[i] := entry[e].list[i+n];
-      else
-        clear_parked(entry[e].list[i]);
-      end;
-    end;
-    entry[e].count := entry[e].count - n;
+  if last then
 
     -- last replay clears the scoreboard bits still under the entry
-    if entry[e].count = 0 then
-      for x : Reg do
-        if pending[x] & pending_entry[x] = e then
-          pending[x] := false;
-          undefine pending_entry[x];
-        end;
+    for x : Reg do
+      if pending[x] & pending_entry[x] = e then
+        pending[x] := false;
+        undefine pending_entry[x];
       end;
-      entry[e].state := FillWait;
     end;
+    cover exists f : Entry do entry[f].after[e] & entry[f].state = Woken end
+      "younger entry woken before the older one replayed";
+    for f : Entry do
+      entry[f].after[e] := false;
+    end;
+    entry[e].state := FillWait;
+    clear_list(e);
+    replay_active := false;
+    undefine replay_entry;
+    replay_second := false;
+  else
+    replay_second := true;
   end;
 end;
 
@@ -668,12 +877,11 @@ begin
 
   read_ptr := 0;
   resume_slot := 0;
-  d1.valid := false;
-  undefine d1.pair;
-  d1.slot[0] := false;
-  d1.slot[1] := false;
+  clear_input(fetch);
+  clear_input(d1);
   hold := false;
   clear_mask(hold_mask);
+  hold_register := false;
   clear_mask(retired);
   for i : 0..WindowDepth-1 do
     window[i] := false;
@@ -692,6 +900,7 @@ begin
   squash_q := false;
   undefine squash_rec;
   clear_mask(squash_mask);
+  squash_register := false;
 
   for w : Way do
     valid[w] := false;
@@ -704,12 +913,22 @@ begin
     clear_store(buffer[i]);
   end;
   starve := 0;
+  invalidate := false;
+  undefine invalidate_way;
+  since_invalidate := InvalidateGap;
 
   for e : Entry do
     clear_entry(e);
     undefine order[e];
   end;
   order_size := 0;
+  clear_mask(retire_pulse);
+  replay_active := false;
+  undefine replay_entry;
+  replay_second := false;
+  for i : 0..2 do
+    bubbles[i] := false;
+  end;
 end;
 
 -- Way 1 is filled only when way 0 is, and way 0 starts least recently used.
@@ -743,7 +962,7 @@ begin
 end;
 
 -- ============================================================================
--- Record stream, drawn one record at a time just before decode reads it
+-- Record stream, drawn one record at a time just before the FIFO reads it
 -- ============================================================================
 
 ruleset k : Kind; l : Line; a : Reg; b : Reg do
@@ -794,55 +1013,69 @@ ruleset response : EntryOrNone do
   var
     pre_entry      : array [Entry] of EntryRecord;
     pre_order_size : 0..NumEntries;
+    pre_retire     : EntryMask;
     sb_count       : 0..BufferDepth;
-    bank_busy      : boolean;
     bubble         : boolean;
-    tokens         : 0..4;
-    demand         : 0..NumEntries;
+    clear_victim   : boolean;
+    clear_way      : Way;
+    bank_busy      : boolean;
+    pick           : EntryOrNone;
+    ro_entry       : EntryOrNone;
+    ro_pending     : boolean;
+    ro_ready       : boolean;
     work           : boolean;
     bo_next        : Stage;
     dec_next       : Stage;
     lru_next       : WayOrNone;
     drain          : boolean;
     readout        : EntryOrNone;
+    fill_ready     : EntryOrNone;
     fill           : EntryOrNone;
     squashed       : boolean;
-    allocated      : boolean;
     cycle_store    : HistoryItem;
     eo_next        : StoreWord;
     pulses         : EntryMask;
     h              : Entry;
     w              : Way;
-    matched        : boolean;
+    matched        : 0..BufferDepth;
     r0             : Rec;
     r1             : Rec;
+    stall          : boolean;
+    store_full     : boolean;
+    blocked0       : boolean;
+    blocked1       : boolean;
     go0            : boolean;
     go1            : boolean;
-    held           : boolean;
+    release        : boolean;
     issued_store   : boolean;
     in_window      : 0..WindowDepth;
   begin
     pre_entry := entry;
     pre_order_size := order_size;
+    pre_retire := retire_pulse;
     sb_count := buffer_count();
+    bubble := bubbles[0];
+    clear_victim := invalidate;
+    if invalidate then
+      clear_way := invalidate_way;
+    end;
+    invalidate := false;
+    undefine invalidate_way;
 
-    -- macro pins are driven from the decode register
-    bank_busy := (dec.lane[0].valid & is_mem(dec.lane[0].rec)) |
-                 (dec.lane[1].valid & is_mem(dec.lane[1].rec));
+    -- macro pins are driven from the decode register, squashed records excepted
+    bank_busy := !squash_q &
+                 ((dec.lane[0].valid & is_mem(dec.lane[0].rec)) |
+                  (dec.lane[1].valid & is_mem(dec.lane[1].rec)));
 
-    -- one bubble per replay slot not yet covered by a token
-    tokens := 0;
-    if dec.token then tokens := tokens + 1; end;
-    if bank_stage.token then tokens := tokens + 1; end;
-    if bank_out.token then tokens := tokens + 1; end;
-    if ret.token then tokens := tokens + 1; end;
-    demand := 0;
-    for e : Entry do
-      if entry[e].state = Woken & entry[e].count > 0 then
-        demand := demand + 1;
+    -- replay pick, lowest woken entry that waits for no older entry
+    pick := NumEntries;
+    if !replay_active then
+      for e : Entry do
+        if pick = NumEntries & entry[e].state = Woken & !any_of(entry[e].after) then
+          pick := e;
+        end;
       end;
     end;
-    bubble := demand > tokens;
 
     -- tag compare, way select and buffer overlay
     bo_next := bank_stage;
@@ -862,72 +1095,84 @@ ruleset response : EntryOrNone do
               end;
             end;
             lru_next := other_way(v);
+            cover stream[bank_stage.lane[ln].rec].kind = Store &
+                  (exists e : Entry do unfilled(entry[e].state) & entry[e].way = v end)
+              "store hits the victim before its valid bit clears";
           end;
         end;
       end;
     end;
 
     -- background work in idle bank cycles
+    ro_entry := NumEntries;
+    for e : Entry do
+      if entry[e].requested then
+        ro_entry := e;
+      end;
+    end;
+    ro_pending := ro_entry != NumEntries & !clear_victim & since_invalidate >= InvalidateGap;
+    ro_ready := ro_pending & !buffer_holds_way(entry[ro_entry].way);
+    cover ro_entry != NumEntries & !ro_pending "readout waits for an invalidation";
+    fill_ready := NumEntries;
+    for e : Entry do
+      if fill_ready = NumEntries & entry[e].state = FillWait then
+        fill_ready := e;
+      end;
+    end;
+    work := sb_count = BufferDepth | ro_pending | fill_ready != NumEntries;
+
+    -- full-buffer drain, readout, fill, drain
     drain := false;
     readout := NumEntries;
     fill := NumEntries;
-    work := sb_count = BufferDepth |
-            (exists e : Entry do readout_ready(e) | entry[e].state = FillWait end);
     if !bank_busy then
       if sb_count = BufferDepth then
         drain := true;
-      else
-        for e : Entry do
-          if readout = NumEntries & readout_ready(e) then
-            readout := e;
-          end;
-        end;
-        if readout = NumEntries then
-          for e : Entry do
-            if fill = NumEntries & entry[e].state = FillWait then
-              fill := e;
-            end;
-          end;
-          if fill = NumEntries & sb_count > 0 then
-            drain := true;
-          end;
-        end;
+      elsif ro_ready then
+        readout := ro_entry;
+      elsif fill_ready != NumEntries then
+        fill := fill_ready;
+      elsif sb_count > 0 then
+        drain := true;
       end;
     end;
 
     -- execute
-    squashed := false;
-    allocated := false;
     clear_history(cycle_store);
     clear_store(eo_next);
+    squashed := false;
     cover ret.token & squash_q "replay slot in a squash cycle";
     if ret.token then
-      replay_pair();
+      assert !ret.lane[0].valid & !ret.lane[1].valid "pipeline record in a replay slot";
+      replay_take();
     end;
     if !squash_q then
-      for ln : Lane do
-        if !squashed & ret.lane[ln].valid then
-          execute_record(ln, squashed, allocated, cycle_store, eo_next);
-        end;
-      end;
+      execute_pair(squashed, cycle_store, eo_next);
     end;
     for i := HistoryDepth-1 to 1 by -1 do
       history[i] := history[i-1];
     end;
     history[0] := cycle_store;
 
-    -- readout age and retirement
+    -- readout request, age and retirement
     clear_mask(pulses);
     for e : Entry do
-      if pre_entry[e].state = Alloc & entry[e].readout & entry[e].age < ReadoutDelay then
-        entry[e].age := entry[e].age + 1;
+      if pre_entry[e].state = Alloc & pre_entry[e].readout & !pre_entry[e].requested then
+        if pre_entry[e].age < RequestDelay - 1 then
+          entry[e].age := pre_entry[e].age + 1;
+        elsif ro_entry = NumEntries &
+              !(exists f : Entry do f < e & pre_entry[f].state = Alloc & pre_entry[f].readout &
+                                    !pre_entry[f].requested & pre_entry[f].age = RequestDelay - 1 end) then
+          entry[e].requested := true;
+          entry[e].age := 0;
+        end;
       end;
       if pre_entry[e].state = Retiring then
         if pre_entry[e].delay = 0 then
           clear_entry(e);
           pulses[e] := true;
         else
-          entry[e].delay := entry[e].delay - 1;
+          entry[e].delay := pre_entry[e].delay - 1;
         end;
       end;
     end;
@@ -956,26 +1201,45 @@ ruleset response : EntryOrNone do
       entry[response].state := Woken;
     end;
 
+    -- replay sequencer, bubbles two cycles apart for a list of three or more
+    if pick != NumEntries then
+      entry[pick].state := Replay;
+      replay_active := true;
+      replay_entry := pick;
+      replay_second := false;
+      bubbles[0] := true;
+      bubbles[1] := false;
+      bubbles[2] := entry[pick].count > 2;
+    else
+      bubbles[0] := bubbles[1];
+      bubbles[1] := bubbles[2];
+      bubbles[2] := false;
+    end;
+
+    -- victim invalidation, one edge after the allocating edge
+    if clear_victim then
+      valid[clear_way] := false;
+      since_invalidate := 0;
+    elsif since_invalidate < InvalidateGap then
+      since_invalidate := since_invalidate + 1;
+    end;
+
     -- background operation
     if drain then
       w := buffer[0].way;
-      assert !(exists e : Entry do reserving(entry[e].state) & entry[e].way = w &
+      assert !(exists e : Entry do unfilled(entry[e].state) & entry[e].way = w &
                                    !entry[e].readout end)
         "store drains into a victim way after its readout";
       data[w] := buffer[0].value;
       tag[w] := buffer[0].line;
       dirty[w] := true;
-      buffer[0] := buffer[1];
-      clear_store(buffer[1]);
     end;
-    cover exists e : Entry do entry[e].state = Alloc & entry[e].readout &
-                              entry[e].age >= ReadoutDelay & buffer_holds_way(entry[e].way) end
-      "readout waits for a buffered store";
     if readout != NumEntries then
       w := entry[readout].way;
       assert !(exe_out.valid & exe_out.way = w) & !(path_back.valid & path_back.way = w)
         "readout starts while a store to the victim way is in flight";
       entry[readout].readout := false;
+      entry[readout].requested := false;
       if dirty[w] then
         entry[readout].writeback := true;
         entry[readout].wb_line := tag[w];
@@ -998,17 +1262,27 @@ ruleset response : EntryOrNone do
       lru := lru_next;
     end;
 
-    -- store path to the buffer
+    -- store path to the buffer, merging into a draining entry
+    matched := BufferDepth;
     if path_back.valid then
-      matched := false;
       for i : 0..BufferDepth-1 do
-        if buffer[i].valid & buffer[i].way = path_back.way & buffer[i].line = path_back.line then
-          buffer[i].value := path_back.value;
-          matched := true;
+        if buffer[i].valid & buffer[i].way = path_back.way then
+          matched := i;
         end;
       end;
-      if !matched then
-        assert buffer_count() < BufferDepth "store buffer overflow";
+      assert matched != BufferDepth | sb_count < BufferDepth "store buffer overflow";
+    end;
+    if drain & matched != 0 then
+      buffer[0] := buffer[1];
+      clear_store(buffer[1]);
+      if matched = 1 then
+        matched := 0;
+      end;
+    end;
+    if path_back.valid then
+      if matched != BufferDepth then
+        buffer[matched] := path_back;
+      else
         buffer[buffer_count()] := path_back;
       end;
     end;
@@ -1025,47 +1299,42 @@ ruleset response : EntryOrNone do
         in_window := in_window + 1;
       end;
     end;
+    stall := bubble | squash_q | hold;
 
     if squash_q then
-      d1.valid := false;
-      undefine d1.pair;
-      d1.slot[0] := false;
-      d1.slot[1] := false;
+      clear_input(fetch);
+      clear_input(d1);
       read_ptr := (squash_rec - 1) / 2;
       resume_slot := (squash_rec - 1) % 2;
-      hold := exists e : Entry do squash_mask[e] end;
+      hold := any_of(squash_mask);
       hold_mask := squash_mask;
-      for e : Entry do
-        retired[e] := pulses[e] & hold;
-      end;
+      hold_register := squash_register;
+      clear_mask(retired);
 
-    elsif !bubble & d1.valid then
-      r0 := rec_of(d1.pair, 0);
-      r1 := rec_of(d1.pair, 1);
-      go0 := d1.slot[0];
-      go1 := d1.slot[1];
-      if go0 & go1 & is_mem(r0) & is_mem(r1) then
-        cover true "pair split for a bank conflict";
-        go1 := false;
-      end;
+    else
+      cover hold & d1.valid & !bubble "decode holds a re-read record";
+      if !stall & d1.valid then
+        r0 := rec_of(d1.pair, 0);
+        r1 := rec_of(d1.pair, 1);
+        store_full := sb_count + in_window >= BufferDepth;
+        blocked0 := d1.slot[0] & ((is_mem(r0) & starve >= StarveLimit) |
+                                  (stream[r0].kind = Store & store_full));
+        blocked1 := d1.slot[1] & ((is_mem(r1) & starve >= StarveLimit) |
+                                  (stream[r1].kind = Store & store_full));
+        cover store_full & ((d1.slot[0] & stream[r0].kind = Store) | (d1.slot[1] & stream[r1].kind = Store))
+          "decode holds a store for buffer room";
+        cover d1.slot[0] & !blocked0 & blocked1 "slot 0 issues while slot 1 is held";
 
-      held := false;
-      if hold & !(exists e : Entry do hold_mask[e] & (retired[e] | pre_entry[e].state = Free) end) then
-        cover true "decode holds a re-read record";
-        held := true;
-      end;
-      if ((go0 & stream[r0].kind = Store) | (go1 & stream[r1].kind = Store)) &
-         sb_count + in_window >= BufferDepth then
-        cover true "decode holds a store for buffer room";
-        held := true;
-      end;
-      if ((go0 & is_mem(r0)) | (go1 & is_mem(r1))) & starve >= StarveLimit then
-        held := true;
-      end;
-
-      if !held then
-        hold := false;
-        clear_mask(hold_mask);
+        -- slot 1 never passes slot 0, and a split sends slot 0 alone first
+        go0 := d1.slot[0] & !blocked0;
+        go1 := d1.slot[1] & !blocked1;
+        if d1.slot[0] then
+          if go0 & go1 & is_mem(r0) & is_mem(r1) then
+            cover true "pair split for a bank conflict";
+            go1 := false;
+          end;
+          go1 := go1 & go0;
+        end;
         if go0 then
           dec_next.lane[0].valid := true;
           dec_next.lane[0].rec := r0;
@@ -1079,31 +1348,53 @@ ruleset response : EntryOrNone do
           issued_store := issued_store | stream[r1].kind = Store;
         end;
         if !d1.slot[0] & !d1.slot[1] then
-          d1.valid := false;
-          undefine d1.pair;
+          clear_input(d1);
         end;
+      end;
+
+      -- re-read hold, released for a register cause once an entry has replayed
+      release := exists e : Entry do
+                   hold_mask[e] &
+                   (retired[e] | !busy(pre_entry[e].state) |
+                    (hold_register & replayed(pre_entry[e].state)))
+                 end;
+      cover hold & hold_register &
+            (exists e : Entry do hold_mask[e] & replayed(pre_entry[e].state) end) &
+            !(exists e : Entry do hold_mask[e] & (retired[e] | !busy(pre_entry[e].state)) end)
+        "re-read hold released at the last replay";
+      for e : Entry do
+        retired[e] := retired[e] | pre_retire[e];
+      end;
+      if release then
+        hold := false;
+      end;
+
+      -- D1 from the FIFO output, FIFO read into the output
+      if fetch.valid & !d1.valid then
+        d1 := fetch;
+        clear_input(fetch);
+      end;
+      if !fetch.valid & read_ptr < NumPairs then
+        fetch.valid := true;
+        fetch.pair := read_ptr;
+        fetch.slot[0] := resume_slot = 0;
+        fetch.slot[1] := true;
+        resume_slot := 0;
+        read_ptr := read_ptr + 1;
       end;
     end;
 
-    -- FIFO read into D1
-    if !squash_q & !d1.valid & read_ptr < NumPairs then
-      d1.valid := true;
-      d1.pair := read_ptr;
-      d1.slot[0] := resume_slot = 0;
-      d1.slot[1] := true;
-      resume_slot := 0;
-      read_ptr := read_ptr + 1;
+    -- hold state is dead while decode does not wait
+    if !hold then
+      clear_mask(hold_mask);
+      hold_register := false;
+      clear_mask(retired);
     end;
 
     for i := WindowDepth-1 to 1 by -1 do
       window[i] := window[i-1];
     end;
     window[0] := issued_store;
-    if !squash_q then
-      for e : Entry do
-        retired[e] := (retired[e] | pulses[e]) & hold;
-      end;
-    end;
 
     -- bank starvation
     if work & bank_busy then
@@ -1132,6 +1423,16 @@ ruleset response : EntryOrNone do
     if !squashed then
       undefine squash_rec;
       clear_mask(squash_mask);
+      squash_register := false;
+    end;
+    retire_pulse := pulses;
+    cover exists e : Entry do entry[e].state = Alloc & entry[e].readout & !entry[e].requested &
+                              buffer_holds_way(entry[e].way) end
+      "store to the victim buffered ahead of the readout request";
+
+    -- the invalidation gap only matters while a readout waits
+    if !(exists e : Entry do entry[e].readout end) then
+      since_invalidate := InvalidateGap;
     end;
   end;
 end;
@@ -1152,14 +1453,26 @@ invariant "no two entries hold the same line"
 
 invariant "a line being fetched is not valid in the cache"
   forall e : Entry do forall w : Way do
-    (reserving(entry[e].state) & valid[w]) -> tag[w] != entry[e].line
+    (unfilled(entry[e].state) & valid[w]) -> tag[w] != entry[e].line
   end end;
 
 invariant "a reserved way is invalid"
-  forall e : Entry do reserving(entry[e].state) -> !valid[entry[e].way] end;
+  forall e : Entry do
+    (unfilled(entry[e].state) & !(invalidate & invalidate_way = entry[e].way)) -> !valid[entry[e].way]
+  end;
 
 invariant "a clean valid line matches the L2"
   forall w : Way do (valid[w] & !dirty[w]) -> data[w] = l2_mem[tag[w]] end;
+
+invariant "a pending register names an entry that has not replayed"
+  forall x : Reg do
+    pending[x] -> (busy(entry[pending_entry[x]].state) & !replayed(entry[pending_entry[x]].state))
+  end;
+
+invariant "an entry waits only for older entries that have not replayed"
+  forall e : Entry do forall f : Entry do
+    entry[e].after[f] -> (entry[e].older[f] & busy(entry[f].state) & !replayed(entry[f].state))
+  end end;
 
 invariant "final register tags match a sequential run"
   all_done() -> forall x : Reg do rf[x] = seq_reg[x] end;

@@ -49,7 +49,8 @@ come from the runs named in the last column.
 
 ## Status
 
-Closed: the specification and interface, the plan review table, two Murphi models (`make model`),
+Closed: the specification and interface, the plan review table, two Murphi models (`make model`,
+the pipeline model at the RTL's rules and edge timing),
 the full RTL at `MQ_ENTRIES` = 4 and its freeze, the testbench with its reference model (all runs
 passing), mutants and coverage above their bars, the four-state reset check, the constraints for
 both modes, the crossing entries and structure allowances (checked on the stitched placement),
@@ -73,9 +74,6 @@ Open, each listed in `signoff/pending` with its figure and reason. The design is
   2026-12-21-route-1, section 3).
 - The sustained workload gives 1,442 records per 1,000 cycles against 1,600. Three attempts missed
   the goal; decode waits on squash holds for a full four-record parked list.
-- The pipeline model checks the planned rules and edge timing. The RTL has since changed some of
-  them (parking under several entries, hold release, edge timing), and the model is not yet
-  rerun with the RTL's rules.
 - One mutant survives, a tag-macro clock gate stuck open, which no port can see.
 
 ## Building and testing
