@@ -16,14 +16,18 @@ RCX_RULES   = $(PLATFORM_DIR)/rcx_patterns.rules
 # sign-off takes as black boxes with their LEF pins.
 MACRO_GDS   = $(wildcard $(foreach m,$(MACROS),$(PLATFORM_DIR)/gds/$(m).gds))
 
-export FILL_CELLS CELL_GDS MACRO_GDS RCX_RULES
+# The final stage starts from detailed routing. The repair stage on the routed database
+# (make eco) is kept out of this path until it has run on the full design.
+FINAL_START = 5_route
+
+export FILL_CELLS CELL_GDS MACRO_GDS RCX_RULES FINAL_START
 
 .PHONY: final layout-checks
 
-FINAL_INPUTS = $(BUILD_DIR)/5_route.odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/gds.py $(FLOW_DIR)/final.mk \
+FINAL_INPUTS = $(BUILD_DIR)/$(FINAL_START).odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/gds.py $(FLOW_DIR)/final.mk \
                $(FLOW_DIR)/config.mk
 
-$(BUILD_DIR)/final.key: $(BUILD_DIR)/5_route.odb FORCE
+$(BUILD_DIR)/final.key: $(BUILD_DIR)/$(FINAL_START).odb FORCE
 	$(call key,final,$(FINAL_INPUTS),$(FILL_CELLS) $(CELL_GDS) $(MACRO_GDS))
 
 # ----------------------------------------------------------------------------

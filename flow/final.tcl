@@ -2,7 +2,7 @@
 # final.tcl : fill, final database, netlists and parasitics
 # ============================================================================
 
-read_db $::env(BUILD_DIR)/5_route.odb
+read_db $::env(BUILD_DIR)/$::env(FINAL_START).odb
 
 # ----------------------------------------------------------------------------
 # Fill

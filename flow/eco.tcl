@@ -1,0 +1,187 @@
+# ============================================================================
+# eco.tcl : timing repair on the routed database
+# ============================================================================
+
+source $::env(FLOW_DIR)/load.tcl
+read_db $::env(BUILD_DIR)/5_route.odb
+source $::env(FLOW_DIR)/setup.tcl
+set_thread_count $::env(ROUTE_THREADS)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+set block      [ord::get_db_block]
+set report_dir $::env(BUILD_DIR)/reports
+source $::env(FLOW_DIR)/paths.tcl
+
+# ----------------------------------------------------------------------------
+# Routed parasitics
+# ----------------------------------------------------------------------------
+# The kit has one extraction rule set, so both corners read the same SPEF.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(BUILD_DIR)/5_route.spef
+}
+
+proc eco_summary {file} {
+  sta::redirect_file_begin $file
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -max_fanout
+  sta::redirect_file_end
+}
+
+report_clock_slack $report_dir/5_3_before_eco_slack.rpt
+eco_summary $report_dir/5_3_before_eco_summary.rpt
+
+# ----------------------------------------------------------------------------
+# Placement before the repair
+# ----------------------------------------------------------------------------
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+proc unchanged {inst} {
+  global start_cells
+  set name [$inst getName]
+  return [expr {[dict exists $start_cells $name] &&
+    [dict get $start_cells $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]}]
+}
+
+# ----------------------------------------------------------------------------
+# Clock-pin slew
+# ----------------------------------------------------------------------------
+# The tree builder sized its leaf buffers on placement estimates. A leaf whose sinks see
+# more than the sign-off bar on routed wires takes the next drive strength. This comes
+# before the first repair: once the resizer has run, it refuses nets changed outside it
+# (EST-0104), and a leaf resized after hold repair cost 27 ps of hold on a trial.
+set clock_slew_ps $::env(CLOCK_SLEW_PS)
+set upsize {
+  BUFx2_ASAP7_75t_L   BUFx4_ASAP7_75t_L
+  BUFx3_ASAP7_75t_L   BUFx4_ASAP7_75t_L
+  BUFx4_ASAP7_75t_L   BUFx8_ASAP7_75t_L
+  BUFx4f_ASAP7_75t_L  BUFx8_ASAP7_75t_L
+  BUFx6f_ASAP7_75t_L  BUFx10_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L   BUFx12_ASAP7_75t_L
+  BUFx10_ASAP7_75t_L  BUFx12f_ASAP7_75t_L
+  BUFx12_ASAP7_75t_L  BUFx16f_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+  ICGx2_ASAP7_75t_R   ICGx3_ASAP7_75t_R
+  ICGx3_ASAP7_75t_R   ICGx4_ASAP7_75t_R
+  ICGx4_ASAP7_75t_R   ICGx5_ASAP7_75t_R
+}
+
+set slow_pins 0
+set leaf_drivers [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max] <= $clock_slew_ps} continue
+  incr slow_pins
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    dict set leaf_drivers [get_cells -of_objects $driver] 1
+  }
+}
+
+set resized 0
+foreach cell [dict keys $leaf_drivers] {
+  set master [get_property $cell ref_name]
+  if {![dict exists $upsize $master]} {
+    puts "Clock driver [get_full_name $cell] ($master) has no larger size in the list"
+    continue
+  }
+  replace_cell $cell [lindex [get_lib_cells */[dict get $upsize $master]] 0]
+  incr resized
+}
+puts "Clock pins over $clock_slew_ps ps: $slow_pins, leaf drivers resized: $resized"
+
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Slew, setup and hold
+# ----------------------------------------------------------------------------
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 10 -setup_margin $::env(SETUP_MARGIN_PS)
+
+# The test controls are freed so that shift paths get the same hold repair.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -repair_tns 100 -max_buffer_percent 5
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+eco_summary $report_dir/5_3_after_repair_summary.rpt
+
+# ----------------------------------------------------------------------------
+# Legalisation
+# ----------------------------------------------------------------------------
+# Unchanged cells are locked, so that legalisation moves only new and resized cells, and
+# only their nets lose their wires.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [unchanged $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Nets routed again
+# ----------------------------------------------------------------------------
+proc destroy_net_wires {nets} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+proc inst_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+set touched [dict create]
+foreach inst [$block getInsts] {
+  if {[unchanged $inst]} continue
+  foreach net [inst_nets $inst] {
+    dict set touched [$net getName] $net
+  }
+}
+destroy_net_wires [dict values $touched]
+puts "Nets routed again: [dict size $touched]"
+
+global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_congestion.rpt
+global_connect
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+# A pin next to a new cell can lose its access point (DRT-1231) on a net that kept its
+# wires. That net loses them too, and the router runs again.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {
+    detailed_route \
+      -output_drc           $report_dir/5_3_eco_drc.rpt \
+      -drc_report_iter_step 5 \
+      -verbose              1
+  } message]} {
+    break
+  }
+  if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    error $message
+  }
+  set iterm [$block findITerm $pin_name]
+  puts "Routing again without the wires of [[$iterm getInst] getName]: $message"
+  destroy_net_wires [inst_nets [$iterm getInst]]
+}
+
+check_antennas -report_file $report_dir/5_3_antennas.rpt
+write_db $::env(BUILD_DIR)/5_3_eco.odb
