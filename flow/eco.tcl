@@ -158,7 +158,12 @@ foreach inst [$block getInsts] {
 destroy_net_wires [dict values $touched]
 puts "Nets routed again: [dict size $touched]"
 
+# With overflow anywhere, the incremental router would rip up every net through the
+# overflowed gcells for up to 31 rounds. The few nets routed again here are left to the
+# detailed router instead.
+grt::set_allow_congestion 1
 global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_congestion.rpt
+grt::set_allow_congestion 0
 global_connect
 
 # ----------------------------------------------------------------------------

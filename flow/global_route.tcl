@@ -40,14 +40,36 @@ report_clock_slack $report_dir/5_1_before_repair_slack.rpt
 # ----------------------------------------------------------------------------
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
-global_route -start_incremental
+set start_cells [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set start_cells [$inst getName] [[$inst getMaster] getName]
+}
+
 repair_design
 repair_timing -setup -repair_tns 100 -max_passes 10 -setup_margin $::env(SETUP_MARGIN_PS)
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -repair_tns 100 -max_buffer_percent 5
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# Cells that the repairs did not add or resize are locked, so that legalisation moves only
+# the new ones and the repaired paths keep their placement.
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start_cells [$inst getName]] &&
+      [dict get $start_cells [$inst getName]] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair.rpt
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# The incremental router had not rerouted the nets of the legalised cells after an hour,
+# even with congestion allowed, while a full routing takes about 15 minutes. The design is
+# therefore routed again in full.
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_1_congestion_repair.rpt -verbose
 check_placement -verbose
 global_connect
 
