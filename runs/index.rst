@@ -46,3 +46,12 @@ result exists.
      - 0 (M2 0.30, M3 to M7 0.20)
      - 47,077 after the first iteration
      - 19,931 (cells and macros)
+   * - 2026-12-21-route-2
+     - 345d48a (RTL), 23f6319 (flow)
+     - second global routing after the repair, failed with 38 edges of overflow
+     - -137.5 before repair, +10.8 by the repair's estimate (global route)
+     - -1.07 before repair
+     - +5.0 ps by the repair's estimate (global route)
+     - 0 at the first routing (M2 0.50, M3 0.30, M4 to M7 0.20)
+     - not run
+     - 19,469 after the tree (cells and macros)
