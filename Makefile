@@ -159,7 +159,7 @@ $(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/eco.key
 # Pictures
 # ----------------------------------------------------------------------------
 images: $(BUILD_DIR)/images/2_floorplan.png $(BUILD_DIR)/images/3_place.png \
-        $(BUILD_DIR)/images/3_place_registers.png
+        $(BUILD_DIR)/images/3_place_registers.png $(BUILD_DIR)/images/6_final.png
 
 $(BUILD_DIR)/images/%_registers.png: $(BUILD_DIR)/%.odb $(FLOW_DIR)/register_map.tcl $(FLOW_DIR)/register_map.py
 	@mkdir -p $(@D)
@@ -227,13 +227,16 @@ ci-early:
 # ----------------------------------------------------------------------------
 # Every part runs, whatever an earlier one gave, and any failure fails the target.
 SIGNOFF_OUT ?= build/signoff/rtm
+# SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv, which the record
+# check compares later runs with; commit the file after such a run.
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 
 signoff: $(BUILD_DIR)/6_final.odb
 	@mkdir -p $(BUILD_DIR)/reports
 	status=0; \
-	$(SIGNOFF) run signoff/rtm.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) | tee $(BUILD_DIR)/reports/signoff.txt || status=1; \
+	$(SIGNOFF) run signoff/rtm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) | tee $(BUILD_DIR)/reports/signoff.txt || status=1; \
 	$(PYTHON) $(FLOW_DIR)/signoff_summary.py $(SIGNOFF_OUT)/report.json > $(BUILD_DIR)/reports/signoff_summary.txt || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD_DIR)/6_final.v || status=1; \
 	$(MAKE) xcheck || status=1; \

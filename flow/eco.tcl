@@ -106,6 +106,39 @@ repair_timing -setup -repair_tns 100 -max_passes 10 -setup_margin $::env(SETUP_M
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -repair_tns 100 -max_buffer_percent 5
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Placement puts a buffer behind every input port, but the setup repairs may take one
+# out: in run 2026-12-22-route-3 scan_in[0], [1], [2] and [15] reached their first flop's
+# scan input directly. Each input port whose net has a load other than a buffer gets one
+# again, after the last repair, so that no later move removes it.
+set clock_ports [dict create]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set clock_ports [get_property $source full_name] 1
+  }
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  if {[dict exists $clock_ports [$bterm getName]]} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 0} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} continue
+  incr port_buffers
+  insert_buffer -net [get_nets [$net getName]] \
+    -buffer_cell [lindex $::env(BUFFER_CELL) 0] -buffer_name port_buffer_$port_buffers
+  puts "Port buffer added behind [$bterm getName]"
+}
+puts "Port buffers added: $port_buffers"
 eco_summary $report_dir/5_3_after_repair_summary.rpt
 
 # ----------------------------------------------------------------------------
@@ -166,26 +199,42 @@ global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_conges
 grt::set_allow_congestion 0
 global_connect
 
+
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
-# A pin next to a new cell can lose its access point (DRT-1231) on a net that kept its
-# wires. That net loses them too, and the router runs again.
+# The router can lose the access point of a pin on a net that the repair did not touch
+# (DRT-1231). In run 2026-12-22-route-3 it met three, each a scan flop's scan enable on an
+# untouched scan-enable net, and routing the nets of the changed cells' neighbours again did
+# not prevent it. The error's Tcl result holds only its code, so the router's messages are
+# copied into a string and every pin named there is read. The nets of those pins' cells lose
+# their wires, and the router runs again.
+set max_attempts 6
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {
+  utl::teeStringBegin
+  set failed [catch {
     detailed_route \
       -output_drc           $report_dir/5_3_eco_drc.rpt \
       -drc_report_iter_step 5 \
       -verbose              1
-  } message]} {
+  } message]
+  set router_log [utl::teeStringEnd]
+  if {!$failed} {
     break
   }
-  if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+  set pins [lsort -unique [regexp -all -inline -- {Pin \S+ does not have access point} $router_log]]
+  if {$attempt == $max_attempts || [llength $pins] == 0} {
     error $message
   }
-  set iterm [$block findITerm $pin_name]
-  puts "Routing again without the wires of [[$iterm getInst] getName]: $message"
-  destroy_net_wires [inst_nets [$iterm getInst]]
+  foreach line $pins {
+    set pin_name [lindex [split $line " "] 1]
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      error "DRT-1231 names $pin_name, which the database does not hold"
+    }
+    puts "Attempt $attempt: routing again without the wires of [[$iterm getInst] getName]"
+    destroy_net_wires [inst_nets [$iterm getInst]]
+  }
 }
 
 check_antennas -report_file $report_dir/5_3_antennas.rpt

@@ -28,9 +28,14 @@ puts "Clock nets without their spacing rule: $ndr_nets"
 
 # M2 loses most to pin access and the M1 rails' vias, so it keeps the most in reserve. At
 # 0.30 on M2 detailed routing met 28,832 violations there in its first iteration.
+# M4 to M7 keep 0.10. The trace FIFO macros block M1 to M4 and have all their pins on M4
+# along one edge, so every horizontal route past them climbs to M6 and their pin edges are
+# the narrowest gcells of the design. At 0.20 the routing after the repair ended with 38
+# edges of horizontal overflow, one or two tracks each, all on those edges and in the
+# channel below the macros (run 2026-12-21-route-2), while M5 to M7 were under half used.
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-M7 0.20
+set_global_routing_layer_adjustment M4-M7 0.10
 
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
 
@@ -65,6 +70,9 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+# Checkpoint of the repaired placement, so that the routing after it can be judged again
+# without the first routing and the repair.
+write_db $::env(BUILD_DIR)/5_1_repaired.odb
 
 # The incremental router had not rerouted the nets of the legalised cells after an hour,
 # even with congestion allowed, while a full routing takes about 15 minutes. The design is

@@ -13,7 +13,9 @@ try:
 except (OSError, ValueError) as error:
     sys.exit(f"cannot read {report_path}: {error}")
 
-figures = {name: entry["value"] for name, entry in report.get("figures", {}).items()}
+# A figure is a plain number, or an object that holds it under "value".
+figures = {name: (entry["value"] if isinstance(entry, dict) else entry)
+           for name, entry in report.get("figures", {}).items()}
 checks = report.get("checks", {})
 if not checks:
     sys.exit(f"{report_path} holds no checks")
