@@ -54,32 +54,6 @@ if {[info exists ::env(PORT_CLOCK_FLOOR_PS)]} {
 }
 
 # ----------------------------------------------------------------------------
-# Register clock arrivals by clock
-# ----------------------------------------------------------------------------
-# The arrival of a register is midway between its early and late rising edge, as at sign-off.
-# Macro clock pins are no sinks of the register tree and are left out.
-if {[llength [all_registers -fall_clock [all_clocks]]]} {
-  error "registers on a falling clock edge, which this check does not measure"
-}
-set arrivals {}
-foreach pin [all_registers -clock_pins] {
-  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
-  set arrival 0.0
-  if {$::clock_tree_built} {
-    if {[sta::is_ideal_clock $pin]} {
-      error "the clock at [get_full_name $pin] is ideal"
-    }
-    set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
-  }
-  foreach clock [get_property $pin clocks] {
-    dict set arrivals [get_name $clock] [get_full_name $pin] $arrival
-  }
-}
-if {[dict size $arrivals] == 0} {
-  error "no register clock pin has a clock"
-}
-
-# ----------------------------------------------------------------------------
 # Port registers
 # ----------------------------------------------------------------------------
 # Port registers capture from an input port on a timed path, bounded delays aside, or start
@@ -102,6 +76,45 @@ foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
   if {[get_property $pin is_register_clock]} {
     dict set port_pins [get_full_name $pin] output
   }
+}
+
+# ----------------------------------------------------------------------------
+# Register clock arrivals by clock
+# ----------------------------------------------------------------------------
+# The arrival of a register is midway between its early and late rising edge, as at sign-off.
+# Macro clock pins are no sinks of the register tree and are left out.
+if {[llength [all_registers -fall_clock [all_clocks]]]} {
+  error "registers on a falling clock edge, which this check does not measure"
+}
+# In shift mode scan_en holds every clock gate's test enable at 1, and OpenSTA then passes
+# no rising edge through the gate, so the registers behind it have no arrival. The gate's
+# clock arc does not depend on its enables, so the arrivals are measured with scan_en free;
+# the port registers above were found with the mode's own case analysis.
+if {[info exists ::env(SDC_MODE)] && $::env(SDC_MODE) eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+  set arrival 0.0
+  if {$::clock_tree_built} {
+    if {[sta::is_ideal_clock $pin]} {
+      error "the clock at [get_full_name $pin] is ideal"
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late  [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]
+        || abs($early) > 1e9 || abs($late) > 1e9} {
+      error "no clock arrival at [get_full_name $pin] (early $early, late $late)"
+    }
+    set arrival [expr {($early + $late) / 2.0}]
+  }
+  foreach clock [get_property $pin clocks] {
+    dict set arrivals [get_name $clock] [get_full_name $pin] $arrival
+  }
+}
+if {[dict size $arrivals] == 0} {
+  error "no register clock pin has a clock"
 }
 
 # ----------------------------------------------------------------------------
