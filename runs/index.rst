@@ -4,8 +4,8 @@ Lyddite-RTM runs
 
 Each run that decided something has a record in this folder. The table gives the stage that each
 run reached and its main figures at the slow corner for clk_mon (setup), with the global-route
-overflow where it was estimated. No run has yet reached a routed database, so no IR drop or deck
-result exists.
+overflow where it was estimated. Run 2026-12-22-route-3 is the first to reach a routed database
+and a whole ``signoff run`` (its whole run A).
 
 .. list-table::
    :header-rows: 1
@@ -55,3 +55,23 @@ result exists.
      - 0 at the first routing (M2 0.50, M3 0.30, M4 to M7 0.20)
      - not run
      - 19,469 after the tree (cells and macros)
+   * - 2026-12-22-route-3
+     - 345d48a (RTL), flow settings of 9af0d88 (its own commits did not land)
+     - detailed routing, final database and GDS, whole ``signoff run`` (A2: SIGNOFF OPEN, with
+       slack, clocks, electrical and goals open)
+     - -48.6 (sign-off, func SS), 2 endpoints
+     - -0.07
+     - -19.5 ps at FF, 364 endpoints (sign-off)
+     - 0 at both routings (M2 0.50, M3 0.30, M4 to M7 0.10)
+     - 0 (router and deck)
+     - 19,341.6 (cells 12,085.1, macros 7,256.5), 61.0%
+   * - 2026-12-22-route-4
+     - 345d48a (RTL), 9af0d88 (flow), whole flow from an empty build folder
+     - detailed routing, final database and GDS, whole ``signoff run`` (SIGNOFF OPEN, with
+       slack, clocks, electrical and goals open; recorded in ``runs/signoff.csv``)
+     - -12.7 (sign-off, func SS), 1 endpoint
+     - -0.01
+     - -14.7 ps at SS, 7 endpoints; -14.2 ps at FF, 189 endpoints (sign-off)
+     - 0 at both routings (M2 0.50, M3 0.30, M4 to M7 0.10)
+     - 0 (router and deck)
+     - 19,351.8 (cells 12,095.3, macros 7,256.5), 61.0%

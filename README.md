@@ -9,11 +9,11 @@ initialization check fails. Misses park in a miss and write-back queue and are r
 line returns from the L2, so independent records keep running. A 288-bit segment of the
 cluster's coherent ring passes through the block in two flop stages on its own clock.
 
-![rtm after the clock tree stage, run 2026-12-21-route-1](runs/2026-12-21-route-1-cts.png)
+![rtm routed, run 2026-12-22-route-3](runs/2026-12-22-route-3-a.png)
 
-The design after the clock tree stage of run 2026-12-21-route-1 (RTL at the freeze commit
-345d48a, flow at 4b61b41): the four cache banks in the corners, the trace FIFO macros at the
-south centre and the ring channel at mid-height. The block is not yet routed to the end.
+The routed design of run 2026-12-22-route-3 (RTL at the freeze commit 345d48a, with the flow settings of commit 9af0d88),
+as the final stage wrote it from detailed routing, with fill: the four cache banks in the
+corners, the trace FIFO macros at the south centre and the ring channel at mid-height.
 
 The Lyddite-RTM specification, its interface specification, the design review and the
 integration notes are in `doc/`. Run records are in `runs/`.
@@ -29,53 +29,60 @@ that the block keeps.
 ## Targets and results
 
 Targets stand in the specification and in `signoff/rtm.limits.toml`. The measured figures
-come from the runs named in the last column.
+come from the runs named in the last column. Run 2026-12-22-route-4 rebuilt the whole flow from
+commit 9af0d88 in an empty build folder and made the whole `signoff run` on the final database
+taken straight from detailed routing (`FINAL_START` = `5_route`, without the repair stage);
+its figures are recorded in `runs/signoff.csv`. Run 2026-12-22-route-3 (same settings, another
+machine, commits lost) is kept for its repair-stage trials.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| clk_mon setup, slow corner | 820 MHz at sign-off, then 850 MHz by ECO | +50.8 ps placed (ideal clocks); +17.7 ps after the clock tree; -137.5 ps at global route before repair, +10.8 ps by the repair's estimate | runs 2026-12-21-route-1 (placed), 2026-12-21-route-2 |
-| Hold, fast corner | no violation | +0.11 ps after the clock tree; +5.0 ps by the global-route repair's estimate | run 2026-12-21-route-2 |
-| clk_fab, clk_apb setup | 1.0 GHz, 200 MHz | +325.5 ps, +727.0 ps after the clock tree | run 2026-12-21-route-2 |
-| Global-route overflow | none | 0 at the first routing; 38 edges at the second routing after the repair (open) | run 2026-12-21-route-2 |
-| Detailed routing | no violation | not complete: 47,077 violations after the first iteration | run 2026-12-21-route-1 |
-| Cells | about 48,000 (ceiling 96,000) | 67,738 synthesized, `MQ_ENTRIES` 4 | run 2026-12-21-route-1 |
-| Utilisation, aspect | 52% start, about 2.2:1 | 58% placed, 61% after the tree; core 266.5 x 119.9 um | runs 2026-12-21-route-1 (placed), 2026-12-21-route-2 |
-| Scan | 16 chains by domain | 14 x 878 or 879 flops on clk_mon, 576 on clk_fab, 84 on clk_apb; the shift simulation of the stitched netlist passes on all 16 | runs 2026-12-21-route-1, 2026-12-21-route-2 (chain order) |
-| Record accepted to trap, hit | at most 9 cycles | 9 | bench, commit 345d48a |
-| Sustained workload | at least 1,600 records per 1,000 cycles | 1,442 (open) | bench, commit 345d48a |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (one survivor, listed) | `signoff --only mutants`, commit 1202138 |
-| Coverage | 90% lines and branches | 99.9% lines, 99.8% branches | `signoff --only coverage`, commit 1202138 |
-| Static IR drop | 3% per rail at SS | not yet run | open |
+| clk_mon setup, slow corner | 820 MHz at sign-off, then 850 MHz by ECO | -12.7 ps at SS (1 endpoint), +134.5 ps TT, +218.1 ps FF; output setup -25.5 ps (16 L2 request ports) (open) | run 2026-12-22-route-4 |
+| Hold, every corner | no violation | -14.7 ps SS, -11.7 ps TT, -14.2 ps FF (7, 76, 189 endpoints, at the L2 response inputs and one scan input) (open) | run 2026-12-22-route-4 |
+| clk_fab, clk_apb setup | 1.0 GHz, 200 MHz | no miss in the whole run | run 2026-12-22-route-4 |
+| Global-route overflow | none | 0 at both routings | run 2026-12-22-route-4 |
+| Detailed routing | no violation | 0 after 9 iterations (46 min on 12 threads) | run 2026-12-22-route-4 |
+| DRC, LVS, antenna | clean | DRC 0 (47,476 markers in rules the command does not judge), LVS passes, antenna not applicable (the kit has no antenna rules) | run 2026-12-22-route-4 |
+| Static IR drop | 3% per rail at SS | 8.46 mV, 1.34% | run 2026-12-22-route-4 |
+| Power | on the workload | 75.70 mW, 59.63 of it in the macros | run 2026-12-22-route-4 |
+| Clock slew at register pins | 60 ps | 39 of 12,962 pins over at TT, worst 71.9 ps (open) | run 2026-12-22-route-4 |
+| Cells | about 48,000 (ceiling 96,000) | 67,738 synthesized, `MQ_ENTRIES` 4; 82,380 placed | run 2026-12-22-route-4 |
+| Utilisation, aspect | 52% start, about 2.2:1 | 61.0% routed (limit 70%); core 266.5 x 119.9 um | run 2026-12-22-route-4 |
+| SLVT share | at most 32% | 0.3% (275 of 82,088 cells) | run 2026-12-22-route-4 |
+| Scan | 16 chains by domain | 14 x 878 or 879 flops on clk_mon, 576 on clk_fab, 84 on clk_apb; the shift simulation of the final netlist passes on all 16 | run 2026-12-22-route-4 |
+| Record accepted to trap, hit | at most 9 cycles | 9 | run 2026-12-22-route-4 (bench) |
+| Sustained workload | at least 1,600 records per 1,000 cycles | 1,442 (open) | run 2026-12-22-route-4 (bench) |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (one survivor, listed) | run 2026-12-22-route-4 |
+| Coverage | 90% lines and branches | 99.9% lines, 99.8% branches | run 2026-12-22-route-4 |
 
 ## Status
 
 Closed: the specification and interface, the plan review table, two Murphi models (`make model`,
-the pipeline model at the RTL's rules and edge timing),
-the full RTL at `MQ_ENTRIES` = 4 and its freeze, the testbench with its reference model (all runs
-passing), mutants and coverage above their bars, the four-state reset check, the constraints for
-both modes, the crossing entries and structure allowances (checked on the stitched placement),
-scan stitching with its shift simulation, the clock trees with setup and hold met at the
-placement estimate, and the first global routing without overflow. CI (`make ci`) runs coverage too.
+the pipeline model at the RTL's rules and edge timing), the full RTL at `MQ_ENTRIES` = 4 and its
+freeze, the testbench with its reference model (all runs passing), mutants and coverage above
+their bars, the four-state reset check, the constraints for both modes, scan stitching with its
+shift simulation on the final netlist, the clock trees, global routing without overflow, detailed
+routing without violation, and the final database, GDS and a whole `signoff run` from committed
+files (run 2026-12-22-route-4). In that run equivalence, gate-level simulation, structure,
+crossings, placement, macros, grid, routing, power, IR drop, DRC, LVS, corners, parasitics, the
+constraint checks and coverage all pass. CI (`make ci`) runs coverage too.
 
-Open, each listed in `signoff/pending` with its figure and reason. The design is not signed off.
+Open, each listed in `signoff/pending` with its figure and reason. The design is not signed off:
+run 2026-12-22-route-4 gives SIGNOFF OPEN, with the checks below open.
 
-- Detailed routing has not completed on the full design. In run 2026-12-21-route-1 its first
-  iteration took 48 minutes on 8 threads and left 47,077 violations, 61% of them on M2, and the
-  run was stopped. Without a routed database there is no GDS and no whole `signoff run` yet, so
-  every layout, timing, equivalence and deck check is open.
-- Run 2026-12-21-route-2 (scan chains by clock branch, half of M2 in reserve) did not reach
-  detailed routing. On global-route parasitics clk_mon was at -137.5 ps (39 endpoints) before
-  repair and +10.8 ps by the repair's estimate, with hold at +5.0 ps after 240 buffers. The
-  incremental reroute after the repair did not end within an hour, so the stage now routes the
-  design a second time in full. That routing ended with 38 edges of horizontal overflow, 18 of
-  its 20 gcells along the edges of the trace FIFO macros at the south centre, and the stage
-  failed. The next run opens the routes past those macros and judges the change at global
-  routing.
-- The repair stage on the routed database (`make eco`) is written and was tried up to its
-  detailed routing on the global-route database of run route-1: setup from -79.7 to +10.4 ps,
-  hold from -49.1 to +5.0 ps. It has not run on a routed database, so the final stage still
-  starts from detailed routing. Clock-pin slew (158 pins over 60 ps at the slow corner at global
-  route in run route-1) is its first step.
+- Timing (slack): setup -12.7 ps at SS on one internal endpoint and -25.5 ps on 16 L2 request
+  outputs; hold -11.7 to -14.7 ps at every corner, mostly on the L2 response inputs.
+- Clock-pin slew: 39 register clock pins over 60 ps at TT, the worst 71.9 ps.
+- Electrical: 58 pins over the 320 ps slew limit at SS, two pins over their capacitance limit,
+  and four scan inputs whose port buffers a setup repair took out.
+- The repair stage on the routed database (`make eco`) fixes these on its own estimate (run
+  2026-12-22-route-3: +10.6 ps setup, +5.0 ps hold, the four port buffers, 18 clock leaf drivers
+  resized), but its detailed routing has not yet finished: in run route-3 it stopped on pins
+  without access point (DRT-1231) of untouched scan-enable nets. The retry that reads every such
+  pin from the router's messages has not run on the full design.
+- The project's clock-arrival check at the port registers stopped in shift mode in run
+  route-4, so its `make signoff` exited 1; the check was mended after the run and meets its bar
+  in shift mode on that database at both corners, but no whole `make signoff` has run with it.
 - The sustained workload gives 1,442 records per 1,000 cycles against 1,600. Three attempts missed
   the goal; decode waits on squash holds for a full four-record parked list.
 - One mutant survives, a tag-macro clock gate stuck open, which no port can see.
@@ -96,9 +103,10 @@ flow through global placement with the flow checks, the four-state reset check, 
 | `make scan` | scan chain stitching by clock domain and place (`reports/scan_chains.txt`) |
 | `make cts` | clock trees, port budgets on the tree, setup and hold repair |
 | `make route` | global routing with repair, then detailed routing on M1 to M7 |
-| `make eco` | extraction, then clock-leaf sizing, slew, setup and hold repair on the routed database and routing of the changed nets (not yet in the path to `make final`) |
-| `make final` | fill, final database, DEF, netlists, SPEF and GDS |
-| `make signoff` | the whole `signoff run`, then the scan shift simulation, the four-state reset check and the layout checks (utilisation, SLVT share, supplies, clock arrival at port registers) |
+| `make eco` | extraction, then clock-leaf sizing, slew, setup and hold repair, port buffers on the routed database, and routing of the changed nets and their neighbours' |
+| `make final` | fill, final database, DEF, netlists, SPEF and GDS, from the database that `FINAL_START` in `flow/final.mk` names |
+| `make images` | layout pictures of the floorplan, the placement (with register map) and the final database |
+| `make signoff` | the whole `signoff run` (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`), then the scan shift simulation, the four-state reset check and the layout checks (utilisation, SLVT share, supplies, clock arrival at port registers) |
 | `make scan-shift` | scan shift simulation of a netlist through all 16 chains (Icarus) |
 | `make model` | the two Murphi models (needs the Debian package `rumur`; outside CI) |
 | `make xcheck` | four-state reset simulation of a netlist in Icarus |
