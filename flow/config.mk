@@ -48,8 +48,10 @@ BUFFER_CELL    = BUFx2_ASAP7_75t_L A Y
 # ----------------------------------------------------------------------------
 # Floorplan and pins
 # ----------------------------------------------------------------------------
-CORE_UTILIZATION = 0.52
-CORE_ASPECT      = 2.2
+# Outline fixed at the frozen netlist's 52% starting utilization: core 266.544 x 119.88 um,
+# die 270.864 x 124.2 um (33,641 um2; the limits hold it at most 33,650 um2).
+CORE_WIDTH       = 266.544
+CORE_HEIGHT      = 119.88
 CORE_MARGIN      = 2.16
 BANK_COLUMN      = 10.8
 TAG_CHANNEL      = 6.0

@@ -14,8 +14,11 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
-# Core size from the synthesised area
+# Core outline
 # ----------------------------------------------------------------------------
+# The outline is fixed at the figures of the frozen netlist at 52% starting utilization
+# (specification, Floorplan), so that a later netlist change moves the utilization and never
+# the outline. The cell and macro areas are printed for the record.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -28,17 +31,20 @@ foreach inst [$block getInsts] {
   }
 }
 
-set utilization $::env(CORE_UTILIZATION)
-set aspect      $::env(CORE_ASPECT)
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-
 # Row count is 4 modulo 8, so that mirrored macros flush with the top edge sit on M4 tracks.
 set row_height  0.27
 set site_width  0.054
-set rows        [expr {8 * round(($core_area / $aspect) ** 0.5 / $row_height / 8.0 - 0.5) + 4}]
-set core_height [expr {$rows * $row_height}]
-set sites       [expr {round($core_area / $core_height / $site_width)}]
-set core_width  [expr {$sites * $site_width}]
+set core_width  $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+set rows  [expr {round($core_height / $row_height)}]
+set sites [expr {round($core_width / $site_width)}]
+if {abs($rows * $row_height - $core_height) > 1e-6 || $rows % 8 != 4} {
+  error [format "core height %.3f um is not 4 modulo 8 rows of %.3f um" $core_height $row_height]
+}
+if {abs($sites * $site_width - $core_width) > 1e-6} {
+  error [format "core width %.3f um is not a whole number of %.3f um sites" $core_width $site_width]
+}
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 set margin $::env(CORE_MARGIN)
 set core_lx $margin
@@ -46,7 +52,7 @@ set core_ly $margin
 set core_ux [expr {$margin + $core_width}]
 set core_uy [expr {$margin + $core_height}]
 
-puts [format "Core %.3f x %.3f um, cells %.1f um2, macros %.1f um2, target utilization %.0f%%" \
+puts [format "Core %.3f x %.3f um, cells %.1f um2, macros %.1f um2, starting utilization %.1f%%" \
   $core_width $core_height $cell_area $macro_area [expr {100 * $utilization}]]
 
 initialize_floorplan -site asap7sc7p5t \

@@ -54,13 +54,23 @@ foreach inst [$block getInsts] {
 set placed_utilization [expr {100.0 * ($placed_area + $macro_area) / $core_area}]
 puts [format "utilization placed %.1f%%, core %.1f x %.1f um" $placed_utilization \
   [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}]]
-set target [expr {100.0 * $::env(CORE_UTILIZATION)}]
-if {$placed_utilization < $target - 2.0 || $placed_utilization > 70.0} {
-  fail [format "placed utilization %.1f%% outside %.0f to 70%%" $placed_utilization [expr {$target - 2.0}]]
+if {$placed_utilization > 70.0} {
+  fail [format "placed utilization %.1f%% above 70%%" $placed_utilization]
 }
-set aspect [expr {($core_ux - $core_lx) / ($core_uy - $core_ly)}]
-if {abs($aspect - $::env(CORE_ASPECT)) > 0.1} {
-  fail [format "aspect %.2f, target %.1f" $aspect $::env(CORE_ASPECT)]
+# The outline is fixed: core and die as planned, die area within the outline goal.
+if {abs(($core_ux - $core_lx) - $::env(CORE_WIDTH)) > 0.001 || abs(($core_uy - $core_ly) - $::env(CORE_HEIGHT)) > 0.001} {
+  fail [format "core %.3f x %.3f um, planned %.3f x %.3f um" [expr {$core_ux - $core_lx}] \
+    [expr {$core_uy - $core_ly}] $::env(CORE_WIDTH) $::env(CORE_HEIGHT)]
+}
+set die_box [$block getDieArea]
+set die_w [um [expr {[$die_box xMax] - [$die_box xMin]}]]
+set die_h [um [expr {[$die_box yMax] - [$die_box yMin]}]]
+set margin_um $::env(CORE_MARGIN)
+if {abs($die_w - $::env(CORE_WIDTH) - 2 * $margin_um) > 0.001 || abs($die_h - $::env(CORE_HEIGHT) - 2 * $margin_um) > 0.001} {
+  fail [format "die %.3f x %.3f um, planned the core with a %.2f um margin" $die_w $die_h $margin_um]
+}
+if {$die_w * $die_h > 33650.0} {
+  fail [format "die area %.1f um2 above the outline goal of 33,650 um2" [expr {$die_w * $die_h}]]
 }
 
 # ----------------------------------------------------------------------------
