@@ -555,6 +555,13 @@ therefore reaches the L2 after that line's write-back. The L2 must serve the
 requests to one line in acceptance order (interface specification, Section
 11).
 
+Every L2 request output is driven from a register: valid, write, address and
+number load when the request is loaded, and the write-back data is copied from
+the entry's line buffer into a 256-bit port register at the same edge. The
+outputs have half of the period outside the block, so no select on the request
+number stands between a register and the port. The data port holds the last
+write-back's data during a line read.
+
 5.6 Refill
 ----------
 

@@ -340,7 +340,6 @@ module rtm_mq
   entry_vec_t              request_read_vec;
   entry_vec_t              read_accept_vec;
   entry_vec_t              response_vec;
-  entry_vec_t              request_id_vec;
 
   always_comb begin
     for (int e = 0; e < Entries; e++) begin
@@ -385,12 +384,22 @@ module rtm_mq
     end
   end
 
-  // Write-back data stays in the line buffer until the read is accepted
-  assign request_id_vec = entry_onehot(l2_req_id);
+  // The write-back data is registered at the port when the request loads, so
+  // that the port sees a flop and no select on the request number (the request
+  // outputs have half of the period outside the block). The line buffer still
+  // holds the data until the read is accepted.
+  logic [LineWidth-1:0] head_line_data;
+
   always_comb begin
-    l2_req_data = '0;
+    head_line_data = '0;
     for (int e = 0; e < Entries; e++) begin
-      l2_req_data = l2_req_data | (request_id_vec[e] ? line_data[e] : '0);
+      head_line_data = head_line_data | (request_head[e] ? line_data[e] : '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_load && head_writeback) begin
+      l2_req_data <= head_line_data;
     end
   end
 
