@@ -4,10 +4,9 @@ Run 2026-12-22-route-3: first routed database and whole sign-off run
 
 .. note::
 
-   This run was made on a machine that was replaced before its commits landed. The commits
-   named below (8ce2460, 7f5b538, 67297a2, 2550110, 5c623c7) no longer exist; their flow
-   content landed in commit 9af0d88, and run 2026-12-22-route-4 repeats the run from committed
-   files.
+   The commits that this record names (8ce2460, 7f5b538, 67297a2, 2550110, 5c623c7) are not in
+   the project's history. The run's RTL is the freeze commit 345d48a, and its flow changes were
+   later committed as 9af0d88. Run 2026-12-22-route-4 repeats the run from that commit.
 
 RTL at the freeze commit 345d48a, ``MQ_ENTRIES`` = 4. The run started from the clock-tree
 database of run 2026-12-21-route-2 (its inputs had not changed) with the global-route settings of
@@ -185,8 +184,8 @@ Its detailed routing then failed each time:
 
 1. Flow at 7f5b538, beside whole run A: DRT-1231 (a pin without access point) on the scan enable
    of ``u_decode.d1_slot[88]``, then the kernel's out-of-memory killer ended the stage at
-   32.6 GB while the sign-off run held about 12 GB. Detailed routing in this stage needs the
-   machine to itself.
+   32.6 GB while the sign-off run held about 12 GB. Detailed routing in this stage must run
+   alone.
 2. Flow at 67297a2: DRT-1231 on the same pin. The retry did not start, because the error's Tcl
    result holds only its code and the pin name could not be read from it.
 3. Flow at 2550110, which reads the pin from the router's messages and also routes the

@@ -2,11 +2,11 @@
 Run 2026-12-22-route-4: whole flow and sign-off run from committed files
 ==========================================================================
 
-RTL at the freeze commit 345d48a, ``MQ_ENTRIES`` = 4, flow at 9af0d88 (the settings of run
-2026-12-22-route-3, whose commits did not land). The whole flow ran from an empty build folder
+RTL at the freeze commit 345d48a, ``MQ_ENTRIES`` = 4, flow at 9af0d88 (the flow changes of run
+2026-12-22-route-3, committed after that run). The whole flow ran from an empty build folder
 with ``make final`` (``FINAL_START`` = ``5_route``, no repair stage on the routed database),
 then ``make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record``, which wrote ``runs/signoff.csv``.
-The figures differ from run route-3 (the same settings on another machine): 358 hold buffers at
+The figures differ from run route-3 (the same settings): 358 hold buffers at
 global route against 217, and the slack figures below.
 
 1. Stages

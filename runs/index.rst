@@ -56,7 +56,7 @@ and a whole ``signoff run`` (its whole run A).
      - not run
      - 19,469 after the tree (cells and macros)
    * - 2026-12-22-route-3
-     - 345d48a (RTL), flow settings of 9af0d88 (its own commits did not land)
+     - 345d48a (RTL), flow changes later committed as 9af0d88
      - detailed routing, final database and GDS, whole ``signoff run`` (A2: SIGNOFF OPEN, with
        slack, clocks, electrical and goals open)
      - -48.6 (sign-off, func SS), 2 endpoints

@@ -32,8 +32,8 @@ Targets stand in the specification and in `signoff/rtm.limits.toml`. The measure
 come from the runs named in the last column. Run 2026-12-22-route-4 rebuilt the whole flow from
 commit 9af0d88 in an empty build folder and made the whole `signoff run` on the final database
 taken straight from detailed routing (`FINAL_START` = `5_route`, without the repair stage);
-its figures are recorded in `runs/signoff.csv`. Run 2026-12-22-route-3 (same settings, another
-machine, commits lost) is kept for its repair-stage trials.
+its figures are recorded in `runs/signoff.csv`. Run 2026-12-22-route-3 (RTL 345d48a, flow changes
+later committed as 9af0d88) is kept for its repair-stage trials.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
