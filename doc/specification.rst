@@ -466,6 +466,21 @@ and immediate, byte index, sequence number and held bit. Stores and tag writes
 never park for a register reason. Records that do not park go on, so
 independent records run under up to ``MQ_ENTRIES`` misses.
 
+The lists of all entries share one pool of ``ParkSlots`` slots, 16 in this
+design. A slot holds one parked record, the number of the entry in which it
+parked, its position in that entry's list and a valid bit. Each entry also
+keeps a count of the records parked in it, which runs from 0 to 16. Execute
+registers a park at its execute edge, and the pool takes it at the next edge.
+There the record fills the lowest free slot, and when both lanes park, lane 0
+takes the lowest and lane 1 the next. The record's position is its entry's
+count at that edge, plus one for lane 1 when lane 0 parks in the same entry at
+the same edge, and the count grows by the records that the entry takes. The
+positions of an entry's records thus run from 0 in program order. An entry may
+hold any number of slots up to the whole pool, and a park is refused only when
+the pool has no free slot for it (Section 5.3). A slot frees at the edge at
+which its record is read for replay (Section 5.7), and the entry's count
+returns to zero when the entry retires.
+
 5.3 Squash and re-read
 ----------------------
 
@@ -473,9 +488,10 @@ A record that cannot park is squashed with every younger record in flight and
 read again from the FIFO. The causes are listed in the following table, with
 the entries of ``squash_hold_mask`` that release the re-read hold and the event
 that releases it. When several causes apply to the squashed record, the mask
-is the union of their entries. A register cause releases the hold when an
-entry of the mask has replayed its list, and the other causes when an entry of
-the mask has retired. An entry of the mask that is free releases the hold in
+is the union of their entries. A register cause or a full pool releases the
+hold when an entry of the mask has replayed its list, and the other causes when
+an entry of the mask has retired. When causes of both kinds apply, the hold
+waits for a retirement. An entry of the mask that is free releases the hold in
 either case.
 
 .. list-table::
@@ -494,9 +510,6 @@ either case.
    * - a miss that needs a new entry while both ways of its set are reserved
      - the entries of that set
      - retirement
-   * - a miss whose list would exceed 4 records, counting lane 0 of the same cycle
-     - that entry
-     - retirement
    * - a register pending under a woken entry
      - that entry
      - replay done
@@ -506,8 +519,8 @@ either case.
    * - a store or tag write that hits while a register that it uses is pending
      - the entries of its pending registers
      - replay done
-   * - a register park whose list would exceed 4 records
-     - that entry
+   * - a miss or a register park that finds no free slot in the pool
+     - every busy entry that has not replayed its list
      - replay done
    * - lane 1 needs a new entry in the cycle in which lane 0 allocates
      - none
@@ -519,6 +532,15 @@ either case.
 A store or tag write whose register is pending would change memory behind
 younger hits, so it is squashed rather than parked. Decode holds the re-read
 record until the resource is free.
+
+The free slots that a park may use are the slots whose valid bit is clear in
+the execute cycle, less the parks registered at the last edge, which the pool
+takes at the next one. Lane 0 is refused when none is left. Lane 1 is refused
+when none is left, or when one is left and lane 0 parks in the same cycle.
+Slots that free at the edge ending the cycle are not counted. A miss that needs
+a new entry allocates none when its park is refused. The entries that hold
+slots are busy and have not replayed their lists, so the first of them to
+replay frees slots and releases the hold.
 
 5.4 Victim reservation
 ----------------------
@@ -577,15 +599,24 @@ after that edge finds the entry woken and is squashed (Section 5.3).
 
 Woken entries replay one at a time. Of the woken entries that wait for no
 other entry (Section 5.2), the lowest entry index goes first. An entry replays
-its list in program order, two records per replay slot, with one
-``replay_bubble`` per slot, and the two bubbles of a list of three or four
-records are two cycles apart. The number of slots is fixed when the entry is
-picked, one edge after it was woken at the earliest. The first pair is read
-from the list one edge after the pick, and the second pair when the first is
-taken, so a record that parked at the wake edge is replayed with the others.
+its list in program order, two records per replay slot. A list of *n* records
+takes *n*/2 slots, rounded up, and slot *k* carries the records at positions
+2\ *k* and 2\ *k*\ +1, the second only when *n* is larger than 2\ *k*\ +1.
+The number of slots is fixed when the entry is picked, one edge after it was
+woken at the earliest, since no record parks in a woken entry.
+
+The miss queue raises ``replay_bubble`` once per slot, first in the cycle after
+the pick and then every second cycle, so consecutive bubbles of an entry are
+two cycles apart. The return stage of each pair then finds the stores of the
+pair before it in the merge register of the line buffer. The first pair is
+read from the pool one edge after the pick, and each later pair at the edge at
+which execute takes the pair before it, so a record that parked at the wake
+edge is replayed with the others. A pair is found by the entry number and
+positions of the slots, and the edge that reads it frees its slots. The pair
+that carries ``rp_last`` is the last, and its take ends the replay.
 
 A replayed record that missed takes its word from the line buffer, with the
-stores of the previous pair applied, and lane 1 takes lane 0's merged word
+stores of every earlier pair applied, and lane 1 takes lane 0's merged word
 when both use one tag word. A record that hit and parked for a register
 replays with the byte that it captured. Replayed stores and tag writes merge
 their byte into the line buffer and never use a store buffer. The last replay
@@ -644,12 +675,13 @@ and sizing in the ABC script, 20 SRAM macros in addition).
      - 130,174
      - +171%
 
-Each entry holds a 256-bit line buffer and a list of four parked records, and
-the execute and replay selects grow with the entry count, so every size lies
-above the target and 4 comes nearest. With the buffering and sizing steps
-removed from the ABC script, synthesis at 4 entries gives 65,528 cells.
-Placement adds taps, scan flops and repair buffers, and the placed count is
-given in the run records. The throughput figure is restated for 4 entries in
+Each entry holds a 256-bit line buffer, the entries share a pool of 16 parked
+records (Section 5.2), and the execute and replay selects grow with the entry
+count, so every size lies above the target and 4 comes nearest. The pool holds
+as many records as four lists of four and adds a 7-bit tag to each slot. With
+the buffering and sizing steps removed from the ABC script, synthesis at 4
+entries gives 65,528 cells. Placement adds taps, scan flops and repair
+buffers, and the placed count is given in the run records. The throughput figure is restated for 4 entries in
 Section 6.
 
 5.12 Protocol models
@@ -832,8 +864,12 @@ entries reach, and with the following exceptions:
 * The registers of the L2 port are left out. Their delay lies within the
   model's free choice of the L2 response time, and the message model checks
   the port.
-* Lists hold 3 records in place of 4. A list of 3 already takes two replay
-  slots and reaches the list-full squash.
+* Each entry has a private list of 3 records in place of a share of the pool
+  of Section 5.2, and a park is refused when its entry's list is full. A list
+  of 3 already takes two replay slots and reaches the refused park. Neither
+  model has the pool's shared slots, so a list longer than 3 records, a park
+  refused for another entry's records and the release of that hold by another
+  entry's replay are not checked.
 
 
 6. Throughput
@@ -844,7 +880,8 @@ offers two records every cycle, all classes forwarded with policy 2. Of the
 records, 25% are loads and 15% are stores. Half of the loaded registers are
 read within the next four records. 2% of the lookups miss, and a quarter of
 the victims are dirty. The L2 model accepts one request a cycle and answers 20
-cycles after accepting it.
+cycles after accepting it. The stream holds 31,200 records, so that the
+measured window holds about 210 misses.
 
 The plan estimate adds the cycles that each record costs beyond the peak of
 two a cycle. The terms are listed in the following table.
@@ -915,11 +952,124 @@ parameter default changed, because the testbench does not override
 parameters. The squash count at 4 entries is the ``SQUASHES`` counter over the
 measured window.
 
-The requirement of 1.6 records a cycle applies at 4 entries and is not met. In
-the measured window decode issues both slots in 2,487 of 3,598 cycles and waits
-439 cycles on squash holds, most of them for a full list of four records, so
-the fraction *f* above is far higher than the plan assumed. A larger queue does
-not help, since the list depth stays four. The figure stands as an open item.
+With a private list of four records per entry, most squashes came from full
+lists, so the fraction *f* above was far higher than the plan assumed, and a
+larger queue did not help, since the list depth stayed four. The parked
+records are therefore held in the shared pool of Section 5.2. To size it, the
+workload was run with a pool of 64 slots, more than it ever fills, over the
+window of 215 misses. The number of records that each entry replayed is
+listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Records in the entry's list
+     - Entries
+     - Share
+   * - 1
+     - 69
+     - 32%
+   * - 2
+     - 32
+     - 15%
+   * - 3
+     - 21
+     - 10%
+   * - 4
+     - 19
+     - 9%
+   * - 5
+     - 23
+     - 11%
+   * - 6
+     - 9
+     - 4%
+   * - 7
+     - 10
+     - 5%
+   * - 8
+     - 7
+     - 3%
+   * - 9 to 12
+     - 17
+     - 8%
+   * - 13 to 16
+     - 6
+     - 3%
+   * - 20 and 22
+     - 2
+     - 1%
+
+No entry replayed an empty list, since a miss always parks in its own entry.
+74 of the 215 entries took more than four records, so a private list of four
+refused a park for about one miss in three. The pool as a whole is far less
+loaded, because few entries have long lists at the same time. With 64 slots
+at most 23 were in use at once, and more than 16 in 57 of 20,591 cycles
+(0.3%). The pool has 16 slots, as many records as the four lists of four,
+so only the slot tags are added. At 16 slots the pool refused 6 parks over the
+window, and the figure equals that of 64 slots.
+
+The figures of the workload before and after the pool are listed in the
+following table, for the stream of 5,200 records that the bench ran before
+(38 misses in the window) and for the stream of 31,200 records (215 misses).
+Squashes are the ``SQUASHES`` counter over the window, and the hold cycles are
+the cycles in which decode holds a re-read record. The bench does not print
+the hold cycles, so they were counted by a probe on decode's re-read hold in
+a copy of the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 16 14 16 14
+
+   * - Stream
+     - Parked records
+     - Records per 1,000 cycles
+     - Squashes
+     - Squashes for a full list or pool
+     - Re-read hold cycles
+   * - 5,200 records
+     - 4 lists of 4
+     - 1,442
+     - 29
+     - 17
+     - 546 of 3,604
+   * - 5,200 records
+     - pool of 16
+     - 1,501
+     - 29
+     - 0
+     - 400 of 3,464
+   * - 31,200 records
+     - 4 lists of 4
+     - 1,464
+     - 142
+     - 85
+     - 2,916 of 21,310
+   * - 31,200 records
+     - pool of 16
+     - 1,515
+     - 145
+     - 6
+     - 2,108 of 20,584
+   * - 31,200 records
+     - pool of 64
+     - 1,515
+     - 147
+     - 0
+     - 2,102 of 20,591
+
+The figures come from the workload run (``+test=workload``, seed 1), on the
+RTL of this change for the pool and on the RTL before it for the lists. The
+pool of 64 slots was a copy of the RTL with ``ParkSlots`` changed.
+
+The requirement of 1.6 records a cycle is still not met. The bench figure is
+1,515 records per 1,000 cycles, and decode holds a re-read record in 2,108 of
+20,584 cycles. Of the 145 squashes, 62 are stores or tag writes with a
+pending register, 56 are records under a woken entry, 20 are lane-1 records
+behind a parking lane 0, 6 are refused parks and 1 is a second allocation in
+one cycle. The pool's size is not the limit, since 64 slots give the same
+figure. The figure stands as an open item.
 
 
 7. Clocks, resets and crossings

@@ -198,7 +198,7 @@ module rtm
   parked_t [1:0]                park_rec;
   logic [1:0][MQ_ENTRIES-1:0]   park_after;
   logic [MQ_ENTRIES-1:0]        mq_woken;
-  logic [MQ_ENTRIES-1:0][2:0]   mq_count;
+  logic [ParkCountWidth-1:0]    mq_slots_free;
   logic [MQ_ENTRIES-1:0][34:0]  mq_line;
   logic [MQ_ENTRIES-1:0]        mq_victim_way;
   logic [MQ_ENTRIES-1:0][MQ_ENTRIES-1:0] mq_older;
@@ -448,7 +448,7 @@ module rtm
     .cnt_squash         (cnt_squash),
     .mq_busy            (mq_busy),
     .mq_woken           (mq_woken),
-    .mq_count           (mq_count),
+    .mq_slots_free      (mq_slots_free),
     .mq_line            (mq_line),
     .mq_victim_way      (mq_victim_way),
     .mq_older           (mq_older),
@@ -516,7 +516,7 @@ module rtm
     .park_after           (park_after),
     .mq_busy              (mq_busy),
     .mq_woken             (mq_woken),
-    .mq_count             (mq_count),
+    .mq_slots_free        (mq_slots_free),
     .mq_line              (mq_line),
     .mq_victim_way        (mq_victim_way),
     .mq_older             (mq_older),

@@ -58,7 +58,7 @@ module rtm_exec
   // Miss queue state
   input  logic [MQ_ENTRIES-1:0]               mq_busy,
   input  logic [MQ_ENTRIES-1:0]               mq_woken,
-  input  logic [MQ_ENTRIES-1:0][2:0]          mq_count,
+  input  logic [ParkCountWidth-1:0]           mq_slots_free,
   input  logic [MQ_ENTRIES-1:0][34:0]         mq_line,
   input  logic [MQ_ENTRIES-1:0]               mq_victim_way,
   input  logic [MQ_ENTRIES-1:0][MQ_ENTRIES-1:0] mq_older,
@@ -176,6 +176,22 @@ module rtm_exec
       src_q[p]           <= next_src[p];
       src_bypass_q[p][0] <= next_live[p] && rf_read_addr[p] == ret_uop[0].rd;
       src_bypass_q[p][1] <= next_live[p] && rf_read_addr[p] == ret_uop[1].rd;
+    end
+  end
+
+  // Live memory records of the next execute cycle. The miss decision steers the
+  // victim query, so it starts from this flop and not from the operation field
+  // of the return register.
+  logic [1:0] mem_live_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mem_live_q <= '0;
+    end else begin
+      for (int l = 0; l < 2; l++) begin
+        mem_live_q[l] <= bank_stage_valid[l] && !bank_stage_token && !squash_q
+                         && bank_stage_uop[l].mem != MemNone;
+      end
     end
   end
 
@@ -600,9 +616,7 @@ module rtm_exec
   logic [1:0][Entries-1:0] target_vec;
   logic [1:0][Entries-1:0] others;
   logic [1:0]              parks;
-  entry_vec_t              full_vec;
-  entry_vec_t              three_vec;
-  logic [1:0]              list_full;
+  logic [1:0]              pool_full;
   logic [1:0]              cause_woken;
   logic [1:0]              cause_multiple;
   logic [1:0]              cause_store;
@@ -621,7 +635,7 @@ module rtm_exec
   // miss in its line's entry). The entry replays after the others, and the
   // record's pending registers move to it, so younger users queue behind it.
   for (genvar l = 0; l < 2; l++) begin : g_miss
-    assign miss[l]       = live[l] && ret_uop[l].mem != MemNone && !ret_hit[l];
+    assign miss[l]       = mem_live_q[l] && !ret_hit[l];
     assign alloc_need[l] = miss[l] && line_match[l] == '0;
     assign line_vec[l]   = alloc_need[l] ? free_vec : line_match[l] & ~mq_woken;
     assign target_vec[l] = miss[l] ? line_vec[l] : youngest_vec[l];
@@ -658,17 +672,9 @@ module rtm_exec
   assign pend_rs1[1] = !depends[0] && sb_rs1[1];
   assign pend_rs2[1] = !depends[1] && sb_rs2[1];
 
-  // List occupancy, counting slot 0 when both park in one entry
-  always_comb begin
-    for (int e = 0; e < Entries; e++) begin
-      full_vec[e]  = mq_count[e] == 3'(ListDepth);
-      three_vec[e] = mq_count[e] == 3'(ListDepth - 1);
-    end
-  end
-
-  assign list_full[0] = (target_vec[0] & full_vec) != '0;
-  assign list_full[1] = (target_vec[1] & full_vec) != '0
-                        || (parks[0] && (target_vec[1] & target_vec[0] & three_vec) != '0);
+  // Pool room, counting slot 0 when both park
+  assign pool_full[0] = mq_slots_free == '0;
+  assign pool_full[1] = mq_slots_free == '0 || (parks[0] && mq_slots_free == ParkCountWidth'(1));
 
   // A joining miss squashes when it also waits on an entry younger than its line's
   for (genvar l = 0; l < 2; l++) begin : g_cause
@@ -677,8 +683,7 @@ module rtm_exec
     assign miss_woken        = miss[l] && (line_match[l] & mq_woken) != '0;
     assign cause_woken[l]    = miss_woken || (pend_vec[l] & mq_woken) != '0;
     assign cause_multiple[l] = miss[l] && !alloc_need[l] && (others[l] & ~line_older[l]) != '0;
-    assign hold_register[l]  = !miss_woken && !(miss[l] && list_full[l]) && !cause_queue[l]
-                               && !cause_ways[l];
+    assign hold_register[l]  = !miss_woken && !cause_queue[l] && !cause_ways[l];
     assign cause_store[l]    = !miss[l] && ret_uop[l].mem[1] && pend_any[l];
     assign cause_queue[l]    = alloc_need[l] && !free_any;
     assign cause_ways[l]     = alloc_need[l] && reserved[l] == 2'b11;
@@ -691,8 +696,8 @@ module rtm_exec
       if (cause_multiple[l] || cause_store[l]) begin
         hold_mask[l] = hold_mask[l] | pend_vec[l];
       end
-      if (parks[l] && list_full[l]) begin
-        hold_mask[l] = hold_mask[l] | target_vec[l];
+      if (parks[l] && pool_full[l]) begin
+        hold_mask[l] = hold_mask[l] | (mq_busy & ~mq_replayed);
       end
       if (cause_queue[l]) begin
         hold_mask[l] = '1;
@@ -716,9 +721,9 @@ module rtm_exec
                        && ((pend_rs1[0] && pair_share_q[0]) || (pend_rs2[0] && pair_share_q[1]));
 
   assign own_squash[0] = pipe_valid[0] && (cause_woken[0] || cause_multiple[0] || cause_store[0]
-                         || (parks[0] && list_full[0]) || cause_queue[0] || cause_ways[0]);
+                         || (parks[0] && pool_full[0]) || cause_queue[0] || cause_ways[0]);
   assign own_squash[1] = pipe_valid[1] && (cause_woken[1] || cause_multiple[1] || cause_store[1]
-                         || (parks[1] && list_full[1]) || cause_queue[1] || cause_ways[1]
+                         || (parks[1] && pool_full[1]) || cause_queue[1] || cause_ways[1]
                          || cause_second || cause_follow || cause_share);
 
   // --------------------------------------------------------------------------
@@ -838,17 +843,22 @@ module rtm_exec
   end
 
   // The commit terms that an allocating record can meet, written out to keep
-  // list and park checks off the invalidate
+  // the park target checks off the invalidate
   assign alloc_ok[0]        = pipe_valid[0] && alloc_need[0] && (pend_vec[0] & mq_woken) == '0
-                              && free_any && reserved[0] != 2'b11;
+                              && free_any && reserved[0] != 2'b11 && !pool_full[0];
   assign alloc_ok[1]        = pipe_valid[1] && alloc_need[1] && !alloc_need[0] && !own_squash[0]
                               && !cause_follow && !cause_share && (pend_vec[1] & mq_woken) == '0
-                              && free_any && reserved[1] != 2'b11;
+                              && free_any && reserved[1] != 2'b11 && !pool_full[1];
   assign alloc_valid        = alloc_ok != 2'b00;
   assign alloc_entry        = entry_encode(free_vec);
   assign alloc_line         = ret_uop[alloc_lane].tag_addr[39:5];
-  assign alloc_victim_valid = victim_valid[alloc_way];
   assign alloc_seq          = ret_uop[alloc_lane].seq;
+
+  // The chosen way holds a valid line only when no unreserved way is invalid,
+  // so the readout flag is formed without the way select. Both ways reserved
+  // never allocates.
+  assign alloc_victim_valid = (alloc_reserved[0] || victim_valid[0])
+                              && (alloc_reserved[1] || victim_valid[1]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -1,5 +1,5 @@
 // ============================================================================
-// rtm_mq.sv : miss and write-back queue with parked lists
+// rtm_mq.sv : miss and write-back queue with a pool of parked records
 // ============================================================================
 
 module rtm_mq
@@ -25,7 +25,7 @@ module rtm_mq
   // Entry state to execute
   output logic [MQ_ENTRIES-1:0]               mq_busy,
   output logic [MQ_ENTRIES-1:0]               mq_woken,
-  output logic [MQ_ENTRIES-1:0][2:0]          mq_count,
+  output logic [ParkCountWidth-1:0]           mq_slots_free,
   output logic [MQ_ENTRIES-1:0][34:0]         mq_line,
   output logic [MQ_ENTRIES-1:0]               mq_victim_way,
   output logic [MQ_ENTRIES-1:0][MQ_ENTRIES-1:0] mq_older,
@@ -89,10 +89,13 @@ module rtm_mq
   output logic                                cnt_writeback
 );
 
-  localparam int Entries    = MQ_ENTRIES;
-  localparam int IndexWidth = $clog2(Entries);
+  localparam int Entries       = MQ_ENTRIES;
+  localparam int IndexWidth    = $clog2(Entries);
+  localparam int PositionWidth = $clog2(ParkSlots);
+  localparam int PairWidth     = $clog2(ParkSlots / 2 + 1);
 
-  typedef logic [Entries-1:0] entry_vec_t;
+  typedef logic [Entries-1:0]   entry_vec_t;
+  typedef logic [ParkSlots-1:0] slot_vec_t;
 
   typedef enum logic [2:0] {
     StateFree,
@@ -110,6 +113,18 @@ module rtm_mq
       if (v[e]) begin
         first = '0;
         first[e] = 1'b1;
+      end
+    end
+    return first;
+  endfunction
+
+  function automatic slot_vec_t lowest_slot(input slot_vec_t v);
+    slot_vec_t first;
+    first = '0;
+    for (int s = ParkSlots - 1; s >= 0; s--) begin
+      if (v[s]) begin
+        first = '0;
+        first[s] = 1'b1;
       end
     end
     return first;
@@ -145,10 +160,9 @@ module rtm_mq
   // Entry storage
   // --------------------------------------------------------------------------
   state_t                 state           [Entries];
-  logic [2:0]             count           [Entries];
+  logic [ParkCountWidth-1:0] count      [Entries];
   logic [34:0]            line            [Entries];
   logic [LineWidth-1:0]   line_data       [Entries];
-  parked_t                list            [Entries][ListDepth];
   seq_t                   first_seq       [Entries];
   logic                   victim_way      [Entries];
   logic [TagWidth-1:0]    victim_tag      [Entries];
@@ -165,7 +179,16 @@ module rtm_mq
   entry_vec_t             allocated_before          [Entries];
   entry_vec_t             after                     [Entries];
   entry_vec_t             older                     [Entries];
-  logic [2:0]             list_count                [Entries];
+  logic [ParkCountWidth-1:0] list_count             [Entries];
+
+  // Pool of parked records shared by all entries. A slot holds one record, the
+  // entry it parked in and its position in that entry's list.
+  parked_t                   slot_rec      [ParkSlots];
+  slot_vec_t                 slot_valid;
+  logic [IndexWidth-1:0]     slot_entry    [ParkSlots];
+  logic [PositionWidth-1:0]  slot_position [ParkSlots];
+  logic [ParkCountWidth-1:0] slots_used;
+  logic [ParkCountWidth-1:0] park_writes;
 
   // Allocation, parks and replayed stores, registered at execute's edge and
   // applied one edge later
@@ -210,11 +233,10 @@ module rtm_mq
       woken[e]          = state[e] == StateWoken;
       filling[e]        = state[e] == StateFill && !fill_started[e];
       parked_entries[e] = waiting[e] || state[e] == StateWoken || state[e] == StateReplay;
-      list_count[e]     = count[e] + (park_q_vec[0][e] ? 3'd1 : 3'd0) + (park_q_vec[1][e] ? 3'd1 : 3'd0);
+      list_count[e]     = count[e] + ParkCountWidth'(park_q_vec[0][e]) + ParkCountWidth'(park_q_vec[1][e]);
       older[e]          = apply_vec[e] ? allocated : allocated_before[e] & ~apply_vec;
       blocked[e]        = (after[e] | (park_q_vec[0][e] ? park_q_after[0] : '0)
                            | (park_q_vec[1][e] ? park_q_after[1] : '0)) != '0;
-      mq_count[e]       = list_count[e];
       mq_line[e]        = line[e];
       mq_victim_way[e]  = victim_way[e];
       mq_older[e]       = older[e];
@@ -224,6 +246,10 @@ module rtm_mq
 
   assign mq_busy  = busy;
   assign mq_woken = busy & ~waiting;
+
+  // Free slots, less the parks registered at the last edge
+  assign park_writes   = ParkCountWidth'(park_q_valid[0]) + ParkCountWidth'(park_q_valid[1]);
+  assign mq_slots_free = ParkCountWidth'(ParkSlots) - slots_used - park_writes;
 
   // Oldest of a set of entries, by allocation order
   function automatic entry_vec_t oldest(input entry_vec_t v, input entry_vec_t earlier [Entries]);
@@ -436,20 +462,26 @@ module rtm_mq
   // --------------------------------------------------------------------------
   // Replay sequencer: one entry at a time, two records per bubble
   // --------------------------------------------------------------------------
-  logic                    replay_active;
-  entry_vec_t              replay_vec;
-  logic                    replay_first;
-  logic                    replay_second;
-  logic [2:0]              bubbles;
-  entry_vec_t              pick_vec;
-  logic                    pick;
-  logic [EntryIdWidth-1:0] pick_id;
-  logic [IndexWidth-1:0]   pick_index;
-  logic [IndexWidth-1:0]   replay_index;
-  logic [2:0]              pick_count;
-  logic [2:0]              replay_count;
-  logic                    take;
-  entry_vec_t              take_vec;
+  logic                      replay_active;
+  entry_vec_t                replay_vec;
+  logic                      replay_first;
+  logic                      replay_load;
+  logic [PairWidth-1:0]      replay_pair;
+  logic [PairWidth-1:0]      bubbles;
+  logic                      bubble_gap;
+  entry_vec_t                pick_vec;
+  logic                      pick;
+  logic [EntryIdWidth-1:0]   pick_id;
+  logic [IndexWidth-1:0]     pick_index;
+  logic [IndexWidth-1:0]     replay_index;
+  logic [ParkCountWidth-1:0] pick_count;
+  logic [PairWidth-1:0]      pick_pairs;
+  logic [ParkCountWidth-1:0] replay_left;
+  logic                      take;
+  entry_vec_t                take_vec;
+  slot_vec_t                 read_vec;
+  parked_t [1:0]             read_rec;
+  logic [1:0]                read_found;
 
   // An entry waits for the older entries that its records depend on
   assign pick_vec     = lowest(woken & ~blocked);
@@ -458,40 +490,49 @@ module rtm_mq
   assign pick_index   = entry_index(pick_vec);
   assign replay_index = entry_index(replay_vec);
   assign pick_count   = list_count[pick_index];
-  assign replay_count = list_count[replay_index];
+  assign pick_pairs   = PairWidth'(pick_count >> 1) + PairWidth'(pick_count[0]);
+  assign replay_left  = list_count[replay_index] - ParkCountWidth'({replay_pair, 1'b0});
   assign take         = replay_active && rp_take;
   assign take_vec     = take ? replay_vec : '0;
 
-  // The two bubbles of an entry are one cycle apart, so the return stage sees
+  // The bubbles of an entry are two cycles apart, so the return stage sees
   // each pair with the previous pair's stores already registered.
+  assign replay_bubble = bubbles != '0 && !bubble_gap;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       replay_active <= 1'b0;
       rp_valid      <= '0;
       rp_last       <= 1'b0;
       bubbles       <= '0;
+      bubble_gap    <= 1'b0;
     end else begin
       if (pick) begin
         replay_active <= 1'b1;
-        rp_valid      <= {pick_count >= 3'd2, 1'b1};
-        rp_last       <= pick_count <= 3'd2;
-        bubbles       <= pick_count >= 3'd3 ? 3'b101 : 3'b001;
+        rp_valid      <= {pick_count >= ParkCountWidth'(2), 1'b1};
+        rp_last       <= pick_count <= ParkCountWidth'(2);
+        bubbles       <= pick_pairs;
+        bubble_gap    <= 1'b0;
       end else begin
         if (take && rp_last) begin
           replay_active <= 1'b0;
           rp_valid      <= '0;
           rp_last       <= 1'b0;
         end else if (take) begin
-          rp_valid      <= {replay_count == 3'(ListDepth), 1'b1};
-          rp_last       <= 1'b1;
+          rp_valid      <= {replay_left >= ParkCountWidth'(2), 1'b1};
+          rp_last       <= replay_left <= ParkCountWidth'(2);
         end
-        bubbles <= {1'b0, bubbles[2:1]};
+        if (replay_bubble) begin
+          bubbles <= bubbles - PairWidth'(1);
+        end
+        bubble_gap <= replay_bubble;
       end
     end
   end
 
   // The first pair is read one edge after the pick, when a record parked at the
-  // wake edge has reached the list. The first bubble is four edges from execute.
+  // wake edge has reached the pool, and each later pair when the one before it
+  // is taken. The first bubble is four edges from execute.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       replay_first <= 1'b0;
@@ -500,22 +541,36 @@ module rtm_mq
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pick) begin
-      rp_entry      <= pick_id;
-      replay_vec    <= pick_vec;
-      replay_second <= 1'b0;
-    end else if (take && !replay_second) begin
-      replay_second <= 1'b1;
-    end
-    if (replay_first) begin
-      rp_rec <= {list[replay_index][1], list[replay_index][0]};
-    end else if (take && !replay_second) begin
-      rp_rec <= {list[replay_index][3], list[replay_index][2]};
+  assign replay_load = replay_first || (take && !rp_last);
+
+  // Records of the next pair, found by entry and position
+  always_comb begin
+    read_rec   = '0;
+    read_found = '0;
+    for (int s = 0; s < ParkSlots; s++) begin
+      read_vec[s] = slot_valid[s] && slot_entry[s] == replay_index
+                    && PairWidth'(slot_position[s] >> 1) == replay_pair;
+      for (int l = 0; l < 2; l++) begin
+        if (read_vec[s] && slot_position[s][0] == l[0]) begin
+          read_rec[l]   = read_rec[l] | slot_rec[s];
+          read_found[l] = 1'b1;
+        end
+      end
     end
   end
 
-  assign replay_bubble = bubbles[0];
+  always_ff @(posedge clk) begin
+    if (pick) begin
+      rp_entry    <= pick_id;
+      replay_vec  <= pick_vec;
+      replay_pair <= '0;
+    end else if (replay_load) begin
+      replay_pair <= replay_pair + PairWidth'(1);
+    end
+    if (replay_load) begin
+      rp_rec <= read_rec;
+    end
+  end
 
   // Word for the return register: the line buffer word with the last pair's
   // stores applied, or the byte captured by a record that hit before parking
@@ -578,8 +633,6 @@ module rtm_mq
   for (genvar e = 0; e < Entries; e++) begin : g_entry
     logic       write0;
     logic       write1;
-    logic [2:0] slot0;
-    logic [2:0] slot1;
     logic       retire;
     logic       store_taken;
 
@@ -687,21 +740,8 @@ module rtm_mq
       end
     end
 
-    // Parked list
     assign write0 = park_q_vec[0][e];
     assign write1 = park_q_vec[1][e];
-    assign slot0  = count[e];
-    assign slot1  = count[e] + (write0 ? 3'd1 : 3'd0);
-
-    for (genvar k = 0; k < ListDepth; k++) begin : g_list
-      always_ff @(posedge clk) begin
-        if (write1 && slot1 == 3'(k)) begin
-          list[e][k] <= park_q_rec[1];
-        end else if (write0 && slot0 == 3'(k)) begin
-          list[e][k] <= park_q_rec[0];
-        end
-      end
-    end
 
     // Line buffer: readout, then response, then replayed stores
     for (genvar w = 0; w < WordsPerLine; w++) begin : g_word
@@ -722,6 +762,66 @@ module rtm_mq
           line_data[e][64*w +: 64] <= merge_data[0];
         end
       end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Parked record pool
+  // --------------------------------------------------------------------------
+  slot_vec_t                     free_first;
+  slot_vec_t                     free_second;
+  logic [1:0][ParkSlots-1:0]     write_vec;
+  logic [1:0][IndexWidth-1:0]    park_q_index;
+  logic [1:0][PositionWidth-1:0] park_position;
+
+  // Parks take the lowest free slots, lane 0 first. Execute refuses a park
+  // that would find no free slot, so both writes always land.
+  assign free_first  = lowest_slot(~slot_valid);
+  assign free_second = lowest_slot(~slot_valid & ~free_first);
+
+  assign write_vec[0] = park_q_valid[0] ? free_first : '0;
+  assign write_vec[1] = !park_q_valid[1] ? '0
+                      : park_q_valid[0]  ? free_second
+                      : free_first;
+
+  // Each record goes to the end of its entry's list
+  assign park_q_index[0]  = IndexWidth'(park_q_entry[0]);
+  assign park_q_index[1]  = IndexWidth'(park_q_entry[1]);
+  assign park_position[0] = PositionWidth'(count[park_q_index[0]]);
+  assign park_position[1] = PositionWidth'(count[park_q_index[1]])
+                            + PositionWidth'(park_q_valid[0] && park_q_entry[0] == park_q_entry[1]);
+
+  // A slot frees at the edge that reads its record for replay
+  for (genvar s = 0; s < ParkSlots; s++) begin : g_slot
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_valid[s] <= 1'b0;
+      end else if (write_vec[0][s] || write_vec[1][s]) begin
+        slot_valid[s] <= 1'b1;
+      end else if (replay_load && read_vec[s]) begin
+        slot_valid[s] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (write_vec[1][s]) begin
+        slot_rec[s]      <= park_q_rec[1];
+        slot_entry[s]    <= park_q_index[1];
+        slot_position[s] <= park_position[1];
+      end else if (write_vec[0][s]) begin
+        slot_rec[s]      <= park_q_rec[0];
+        slot_entry[s]    <= park_q_index[0];
+        slot_position[s] <= park_position[0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slots_used <= '0;
+    end else begin
+      slots_used <= slots_used + park_writes
+                    - (replay_load ? ParkCountWidth'(read_found[0]) + ParkCountWidth'(read_found[1]) : '0);
     end
   end
 

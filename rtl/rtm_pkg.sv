@@ -19,10 +19,13 @@ package rtm_pkg;
   localparam int TagWidth      = 27;
   localparam int FifoDepth     = 64;
   localparam int NumRegs       = 64;
-  localparam int ListDepth     = 4;
+  localparam int ParkSlots     = 16;
   localparam int EntryIdWidth  = 4;
   localparam int PolicyWidth   = 11;
   localparam int RingWidth     = 288;
+
+  // Parked record count, for one entry or the whole pool
+  localparam int ParkCountWidth = $clog2(ParkSlots + 1);
 
   // Program-order sequence number: {wrap, FIFO entry, slot}
   typedef logic [7:0] seq_t;
@@ -160,7 +163,7 @@ package rtm_pkg;
   endfunction
 
   // --------------------------------------------------------------------------
-  // Record parked in a miss queue list, as captured at execute
+  // Record parked in the miss queue's pool, as captured at execute
   // --------------------------------------------------------------------------
   typedef struct packed {
     logic [31:0] pc;

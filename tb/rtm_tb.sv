@@ -989,22 +989,36 @@ module rtm_tb;
 
     taint_registers();
 
-    // Five records to one missing line: four park, the fifth finds the list full
+    // Records to one missing line while the L2 holds its answer: all park until
+    // the pool is full, and the next record is squashed
     read_counter(RegMisses, misses0);
     read_counter(RegSquashes, squashes0);
     line = bench.tag_byte(bench.new_tag(), 10, 0);
     bench.preload_line(line[39:5], InitSet);
-    bench.push(bench.r_load(1, line), bench.r_load(2, line + 8));
-    bench.push(bench.r_load(3, line + 16), bench.r_load(4, line + 24));
-    bench.push(bench.r_load(5, line + 1), bench.r_check(1));
+    l2.hold = 1'b1;
+    for (int i = 0; i < ParkSlots; i++) begin
+      bench.push1(bench.r_load(1 + i, line + 8 * (i % 4) + i / 4));
+    end
+    wait_drained();
+    cycles(30);
+    read_counter(RegSquashes, squashes1);
+    if (squashes1 != squashes0) begin
+      mismatch($sformatf("%0d records to one missing line caused %0d squashes before the pool was full",
+                         ParkSlots, squashes1 - squashes0));
+    end
+    bench.push1(bench.r_check(1));
+    wait_drained();
+    cycles(30);
+    read_counter(RegSquashes, squashes1);
+    if (squashes1 - squashes0 != 1) begin
+      mismatch($sformatf("a record parking in a full pool caused %0d squashes", squashes1 - squashes0));
+    end
+    l2.hold = 1'b0;
     wait_idle();
     read_counter(RegMisses, misses1);
     read_counter(RegSquashes, squashes1);
     if (misses1 - misses0 != 1) begin
       mismatch($sformatf("one missing line allocated %0d entries", misses1 - misses0));
-    end
-    if (squashes1 - squashes0 < 1) begin
-      mismatch("fifth record to a line with a full list was not squashed");
     end
 
     // A full queue: one miss per entry waits, the next miss is squashed and held
@@ -1223,6 +1237,114 @@ module rtm_tb;
       end
     end
 
+    pool_long_lists();
+    pool_two_entries();
+
+  endtask
+
+  // ==========================================================================
+  // misses: the shared pool of parked records
+  // ==========================================================================
+
+  // Lists of 2 to 16 records, one miss each, with stores and tag writes that
+  // younger records of the same pair, the next pair and later pairs read back
+  task automatic pool_long_lists();
+    logic [39:0] line;
+    logic [39:0] at;
+    logic [39:0] stored;
+    logic [39:0] written;
+    int          misses0;
+    int          misses1;
+    int          squashes0;
+    int          squashes1;
+
+    for (int n = 2; n <= ParkSlots; n++) begin
+      read_counter(RegMisses, misses0);
+      read_counter(RegSquashes, squashes0);
+      line = bench.tag_byte(bench.new_tag(), 40 + n % 16, n % 4);
+      bench.preload_line(line[39:5], InitRandom);
+      l2.hold = 1'b1;
+      bench.push1(bench.r_load(1, line, ClsLoadChk, 62));
+      stored  = line;
+      written = line;
+      for (int i = 1; i < n - 1; i++) begin
+        at = line + 40'(8 * ((i / 2) % 4) + i % 8);
+        case (i % 4)
+          1: begin
+            bench.push1(bench.r_store(60 + i % 3, at));
+            stored = at;
+          end
+          2: begin
+            bench.push1(bench.r_tagw(at, bench.tag_value(i % 2)));
+            written = at;
+          end
+          3:       bench.push1(bench.r_load(1 + i, written, ClsLoadChk, 63));
+          default: bench.push1(bench.r_load(1 + i, (i / 4) % 2 == 0 ? stored : written, ClsLoadChk, 61));
+        endcase
+      end
+
+      // The last record parks for a register of the first
+      bench.push1(bench.r_union(20, 1, 62));
+      wait_drained();
+      cycles(30);
+      read_counter(RegSquashes, squashes1);
+      if (squashes1 != squashes0) begin
+        mismatch($sformatf("a list of %0d records caused %0d squashes while parking", n,
+                           squashes1 - squashes0));
+      end
+      l2.hold = 1'b0;
+      wait_idle();
+      bench.push1(bench.r_check(20));
+      bench.push1(bench.r_load(30, line + 40'($urandom_range(31)), ClsLoadChk, 20));
+      wait_idle();
+      read_counter(RegMisses, misses1);
+      if (misses1 - misses0 != 1) begin
+        mismatch($sformatf("a list of %0d records allocated %0d entries", n, misses1 - misses0));
+      end
+    end
+  endtask
+
+  // Two entries fill the pool between them. A miss to the second line is
+  // refused, in flight behind the park that takes the last slot or as lane 1
+  // behind lane 0's, and returns when the first entry has replayed.
+  task automatic pool_two_entries();
+    logic [39:0] first;
+    logic [39:0] second;
+    int          misses0;
+    int          misses1;
+    int          squashes0;
+    int          squashes1;
+
+    for (int form = 0; form < 2; form++) begin
+      read_counter(RegMisses, misses0);
+      read_counter(RegSquashes, squashes0);
+      first  = bench.tag_byte(bench.new_tag(), 56 + form, 0);
+      second = bench.tag_byte(bench.new_tag(), 56 + form, 1);
+      bench.preload_line(first[39:5], InitRandom);
+      bench.preload_line(second[39:5], InitRandom);
+      l2.line_delay[first[39:5]]  = 60;
+      l2.line_delay[second[39:5]] = 200;
+      bench.push1(bench.r_load(1, first));
+      bench.push1(bench.r_load(2, second));
+      for (int i = 2; i < ParkSlots - 1; i++) begin
+        bench.push1(bench.r_load(1 + i, (i % 3 == 0 ? second : first) + 40'(i % 32)));
+      end
+      if (form == 0) begin
+        bench.push1(bench.r_load(40, first + 40'(31)));
+        bench.push1(bench.r_load(41, second + 40'(31), ClsLoadChk, 62));
+      end else begin
+        bench.push(bench.r_load(40, first + 40'(31)), bench.r_load(41, second + 40'(31), ClsLoadChk, 62));
+      end
+      bench.push1(bench.r_check(41));
+      wait_idle();
+      l2.line_delay.delete();
+      read_counter(RegMisses, misses1);
+      read_counter(RegSquashes, squashes1);
+      if (misses1 - misses0 != 2 || squashes1 - squashes0 != 1) begin
+        mismatch($sformatf("two entries filling the pool (form %0d): %0d misses, %0d squashes, expected 2 and 1",
+                           form, misses1 - misses0, squashes1 - squashes0));
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -1804,10 +1926,11 @@ module rtm_tb;
     wait_idle();
     tag = 3000;
 
-    // The stream: 25% loads, 15% stores, 2% of lookups to a new line
+    // The stream: 25% loads, 15% stores, 2% of lookups to a new line, and
+    // long enough for about 200 misses
     lookups = 0;
     fresh   = 0;
-    for (int i = 0; i < 5200; i++) begin
+    for (int i = 0; i < 31200; i++) begin
       roll = $urandom_range(99);
       rd   = $urandom_range(1, 47);
       rs1  = $urandom_range(1, 47);
