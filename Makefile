@@ -13,7 +13,7 @@ BUILD_DIR   ?= $(ROOT)/build/rtm
 
 include $(FLOW_DIR)/config.mk
 include $(FLOW_DIR)/backend.mk
-include $(FLOW_DIR)/eco.mk
+include $(FLOW_DIR)/route_repair.mk
 include $(FLOW_DIR)/final.mk
 
 RTL_FILES   ?= $(RTL_DIR)/rtm_pkg.sv $(filter-out $(RTL_DIR)/rtm_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
@@ -24,11 +24,11 @@ OPENROAD    ?= openroad -no_init -no_splash -exit -threads $(THREADS)
 PYTHON      ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
 export FLOW_DIR BUILD_DIR RTL_FILES SDC_FILE MQ_ENTRIES PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS \
-       MACRO_LIBS SLOW_LIBS FAST_LIBS DFF_LIB TRACKS_TCL RC_TCL DONT_USE_CELLS CLOCK_PS ICG_CELL \
+       MACRO_LIBS SLOW_LIBS TYPICAL_LIBS FAST_LIBS DFF_LIB TRACKS_TCL RC_TCL DONT_USE_CELLS CLOCK_PS ICG_CELL \
        GATE_CELL GATE_MIN_FLOPS TIE_HI TIE_LO BUFFER_CELL CORE_WIDTH CORE_HEIGHT CORE_MARGIN \
        BANK_COLUMN TAG_CHANNEL MACRO_HALO RING_CHANNEL_MIN THREADS TAP_CELL TAP_DISTANCE \
        PLACE_DENSITY MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER SCAN_CHAINS CTS_START CTS_ROOT_BUFFER \
-       CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE SETUP_MARGIN_PS \
+       CTS_BUFFERS CTS_MAX_FANOUT CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE SETUP_MARGIN_PS \
        HOLD_MARGIN_PS ROUTE_THREADS CLOCK_SLEW_PS
 
 # ----------------------------------------------------------------------------
@@ -47,7 +47,7 @@ define run
 	/usr/bin/time -f '%e' -o $(BUILD_DIR)/logs/$(1).seconds $(2) > $(BUILD_DIR)/logs/$(1).log
 endef
 
-.PHONY: FORCE synth floorplan place scan cts route eco images summary checks ci-flow clean-rtm
+.PHONY: FORCE synth floorplan place scan cts route route-repair images summary checks ci-flow clean-rtm
 FORCE:
 
 SYNTH_INPUTS     = $(RTL_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/icg_map.v $(FLOW_DIR)/config.mk
@@ -62,8 +62,8 @@ CTS_INPUTS       = $(BUILD_DIR)/$(CTS_START).odb $(SDC_FILE) $(FLOW_DIR)/cts.tcl
 GRT_INPUTS       = $(BUILD_DIR)/4_cts.odb $(SDC_FILE) $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/paths.tcl \
                    $(FLOW_DIR)/backend.mk
 DRT_INPUTS       = $(BUILD_DIR)/5_1_global_route.odb $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/backend.mk
-ECO_INPUTS       = $(BUILD_DIR)/5_route.odb $(SDC_FILE) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco.tcl \
-                   $(FLOW_DIR)/paths.tcl $(FLOW_DIR)/backend.mk $(FLOW_DIR)/eco.mk
+REPAIR_ROUTE_INPUTS = $(BUILD_DIR)/5_route.odb $(SDC_FILE) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/route_repair.tcl \
+                   $(FLOW_DIR)/paths.tcl $(FLOW_DIR)/backend.mk $(FLOW_DIR)/route_repair.mk
 
 $(BUILD_DIR)/synth.key: FORCE
 	$(call key,synth,$(SYNTH_INPUTS),$(MQ_ENTRIES))
@@ -81,8 +81,8 @@ $(BUILD_DIR)/grt.key: $(BUILD_DIR)/4_cts.odb FORCE
 	$(call key,grt,$(GRT_INPUTS),)
 $(BUILD_DIR)/drt.key: $(BUILD_DIR)/5_1_global_route.odb FORCE
 	$(call key,drt,$(DRT_INPUTS),)
-$(BUILD_DIR)/eco.key: $(BUILD_DIR)/5_route.odb FORCE
-	$(call key,eco,$(ECO_INPUTS),)
+$(BUILD_DIR)/route_repair.key: $(BUILD_DIR)/5_route.odb FORCE
+	$(call key,route_repair,$(REPAIR_ROUTE_INPUTS),)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -148,12 +148,12 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/drt.key
 # ----------------------------------------------------------------------------
 # Timing repair on the routed database
 # ----------------------------------------------------------------------------
-eco: $(BUILD_DIR)/5_3_eco.odb
+route-repair: $(BUILD_DIR)/5_3_repair.odb
 
-$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/eco.key
+$(BUILD_DIR)/5_3_repair.odb: $(BUILD_DIR)/route_repair.key
 	$(call run,5_3_extract,env EXTRACT_DB=$(BUILD_DIR)/5_route.odb EXTRACT_SPEF=$(BUILD_DIR)/5_route.spef \
 	  $(OPENROAD) $(FLOW_DIR)/extract.tcl)
-	$(call run,5_3_eco,$(ROUTE_OPENROAD) $(FLOW_DIR)/eco.tcl)
+	$(call run,5_3_repair,$(ROUTE_OPENROAD) $(FLOW_DIR)/route_repair.tcl)
 
 # ----------------------------------------------------------------------------
 # Pictures

@@ -11,6 +11,7 @@ CTS_BUFFERS           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 CTS_CLUSTER_SIZE      = 12
 CTS_CLUSTER_DIAMETER  = 25
 CTS_BUFFER_DISTANCE   = 60
+CTS_MAX_FANOUT        = 8
 
 # ----------------------------------------------------------------------------
 # Repair margins (ps)

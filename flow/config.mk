@@ -24,6 +24,7 @@ cell_libs      = $(foreach vt,$(VT_LIST),\
                    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
                    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 SLOW_LIBS      = $(call cell_libs,SS)
+TYPICAL_LIBS   = $(call cell_libs,TT)
 FAST_LIBS      = $(call cell_libs,FF)
 DFF_LIB        = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 

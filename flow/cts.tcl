@@ -30,6 +30,12 @@ global_connect
 # Each macro clock pin has an ICG of its own, whose clock pin joins the register tree.
 set_dont_use [get_lib_cells */BUF*_ASAP7_75t_R]
 set_dont_use [get_lib_cells */BUF*_ASAP7_75t_SL]
+
+# The gated nets of 100 to 200 sinks get no sink clustering, and their H-tree stopped at 15
+# sinks a leaf, over regions up to 100 um wide (39 clock pins over 60 ps at TT in run
+# 2026-12-22-route-4). The builder takes its leaf limit from the buffers' fanout limit, so
+# one is set for the tree alone.
+set_max_fanout $::env(CTS_MAX_FANOUT) [current_design]
 clock_tree_synthesis \
   -root_buf                     $::env(CTS_ROOT_BUFFER) \
   -buf_list                     $::env(CTS_BUFFERS) \
@@ -39,6 +45,7 @@ clock_tree_synthesis \
   -distance_between_buffers     $::env(CTS_BUFFER_DISTANCE) \
   -balance_levels \
   -repair_clock_nets
+set_max_fanout 100000 [current_design]
 foreach pattern $::env(DONT_USE_CELLS) {
   set_dont_use [get_lib_cells -quiet $pattern]
 }

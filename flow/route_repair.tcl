@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl : timing repair on the routed database
+# route_repair.tcl : timing repair on the routed database
 # ============================================================================
 
 source $::env(FLOW_DIR)/load.tcl
@@ -21,7 +21,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(BUILD_DIR)/5_route.spef
 }
 
-proc eco_summary {file} {
+proc repair_summary {file} {
   sta::redirect_file_begin $file
   report_worst_slack -max
   report_worst_slack -min
@@ -30,8 +30,8 @@ proc eco_summary {file} {
   sta::redirect_file_end
 }
 
-report_clock_slack $report_dir/5_3_before_eco_slack.rpt
-eco_summary $report_dir/5_3_before_eco_summary.rpt
+report_clock_slack $report_dir/5_3_before_repair_slack.rpt
+repair_summary $report_dir/5_3_before_repair_summary.rpt
 
 # ----------------------------------------------------------------------------
 # Placement before the repair
@@ -139,7 +139,7 @@ foreach bterm [$block getBTerms] {
   puts "Port buffer added behind [$bterm getName]"
 }
 puts "Port buffers added: $port_buffers"
-eco_summary $report_dir/5_3_after_repair_summary.rpt
+repair_summary $report_dir/5_3_after_repair_summary.rpt
 
 # ----------------------------------------------------------------------------
 # Legalisation
@@ -195,7 +195,7 @@ puts "Nets routed again: [dict size $touched]"
 # overflowed gcells for up to 31 rounds. The few nets routed again here are left to the
 # detailed router instead.
 grt::set_allow_congestion 1
-global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $report_dir/5_3_repair_congestion.rpt
 grt::set_allow_congestion 0
 global_connect
 
@@ -214,7 +214,7 @@ for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {
     detailed_route \
-      -output_drc           $report_dir/5_3_eco_drc.rpt \
+      -output_drc           $report_dir/5_3_repair_drc.rpt \
       -drc_report_iter_step 5 \
       -verbose              1
   } message]
@@ -238,4 +238,4 @@ for {set attempt 1} {1} {incr attempt} {
 }
 
 check_antennas -report_file $report_dir/5_3_antennas.rpt
-write_db $::env(BUILD_DIR)/5_3_eco.odb
+write_db $::env(BUILD_DIR)/5_3_repair.odb
