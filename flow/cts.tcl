@@ -53,11 +53,12 @@ unset_dont_use [get_lib_cells */BUF*_ASAP7_75t_R]
 unset_dont_use [get_lib_cells */BUF*_ASAP7_75t_SL]
 global_connect
 
-# The port budgets count from the mean register clock arrival, which needs the tree.
+# The port budgets count from the mean register clock arrival, which needs the tree and its
+# parasitics: the reference registers are chosen when the SDC is read.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
-estimate_parasitics -placement
 report_clock_slack $report_dir/4_1_tree_slack.rpt
 report_clock_skew -setup > $report_dir/4_1_tree_skew.rpt
 report_clock_latency -include_internal_latency > $report_dir/4_1_tree_latency.rpt

@@ -16,9 +16,8 @@ RCX_RULES   = $(PLATFORM_DIR)/rcx_patterns.rules
 # sign-off takes as black boxes with their LEF pins.
 MACRO_GDS   = $(wildcard $(foreach m,$(MACROS),$(PLATFORM_DIR)/gds/$(m).gds))
 
-# The final stage starts from detailed routing. The repair stage on the routed database
-# (make eco) is kept out of this path until it has run on the full design.
-FINAL_START = 5_route
+# The final stage starts from the repair on the routed database.
+FINAL_START = 5_3_repair
 
 export FILL_CELLS CELL_GDS MACRO_GDS RCX_RULES FINAL_START
 
@@ -49,6 +48,9 @@ layout-checks: $(FINAL_DB)
 	  | tee $(BUILD_DIR)/reports/6_utilization.txt
 	CHECK_DB=$(FINAL_DB) $(OPENROAD) $(FLOW_DIR)/checks/vt_share.tcl | tee $(BUILD_DIR)/reports/6_vt_share.txt
 	CHECK_DB=$(FINAL_DB) $(OPENROAD) $(FLOW_DIR)/checks/supplies.tcl | tee $(BUILD_DIR)/reports/6_supplies.txt
+	SKEW_CORNER=slow SKEW_LIBS=SLOW_LIBS SKEW_PATHS=100 CHECK_DB=$(FINAL_DB) CHECK_PARASITICS=$(BUILD_DIR)/6_final.spef \
+	  $(OPENROAD) $(FLOW_DIR)/path_skew.tcl > $(BUILD_DIR)/reports/6_path_skew_slow.txt
+	tail -1 $(BUILD_DIR)/reports/6_path_skew_slow.txt
 	for mode in func shift; do \
 	  for corner in slow fast; do \
 	    CHECK_DB=$(FINAL_DB) CHECK_CORNER=$$corner SDC_MODE=$$mode CHECK_PARASITICS=$(BUILD_DIR)/6_final.spef \

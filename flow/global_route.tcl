@@ -5,6 +5,10 @@
 source $::env(FLOW_DIR)/load.tcl
 read_db $::env(BUILD_DIR)/4_cts.odb
 source $::env(FLOW_DIR)/setup.tcl
+
+# The SDC chooses its port reference registers from the arrivals when it is read, so the
+# parasitics come first.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
@@ -50,7 +54,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set start_cells [$inst getName] [[$inst getMaster] getName]
 }
 
-repair_design
+# Detailed routing left 58 pins over the 320 ps slew limit at the slow corner in run
+# 2026-12-22-route-4, on 18 nets of 70 to 150 um from single-drive flops and gates, which
+# the global-route estimate put at 229 to 314 ps. The margins buffer such nets here.
+repair_design -slew_margin 30 -cap_margin 30
 repair_timing -setup -repair_tns 100 -max_passes 10 -setup_margin $::env(SETUP_MARGIN_PS)
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -repair_tns 100 -max_buffer_percent 5

@@ -17,6 +17,37 @@ tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_
 write_db $::env(BUILD_DIR)/3_0_taps.odb
 
 # ----------------------------------------------------------------------------
+# Clock gates held open
+# ----------------------------------------------------------------------------
+# Synthesis can fold a gate's enable to a constant high (the entry counts of the miss
+# queue). OpenSTA passes no edge through such a gate and leaves its registers unclocked,
+# so their clock pins take the gate's input clock and the gate goes.
+set held_open 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(GATE_CELL)} continue
+  set tied 0
+  foreach iterm [[[$inst findITerm ENA] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIEHI* [[[$iterm getInst] getMaster] getName]]} {
+      set tied 1
+    }
+  }
+  if {!$tied} continue
+  set clock [[$inst findITerm CLK] getNet]
+  set gated [[$inst findITerm GCLK] getNet]
+  foreach iterm [$gated getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $clock
+    }
+  }
+  puts "Clock gate [$inst getName] has its enable tied high and is removed"
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $gated
+  incr held_open
+}
+puts "Clock gates held open: $held_open"
+
+# ----------------------------------------------------------------------------
 # Scan flops
 # ----------------------------------------------------------------------------
 # ASAP7 scan flops differ in pins from the plain ones, so each flop is rebuilt under its own

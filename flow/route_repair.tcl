@@ -6,27 +6,34 @@ source $::env(FLOW_DIR)/load.tcl
 read_db $::env(BUILD_DIR)/5_route.odb
 source $::env(FLOW_DIR)/setup.tcl
 set_thread_count $::env(ROUTE_THREADS)
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 
 set block      [ord::get_db_block]
 set report_dir $::env(BUILD_DIR)/reports
-source $::env(FLOW_DIR)/paths.tcl
 
 # ----------------------------------------------------------------------------
-# Routed parasitics
+# Routed parasitics, then constraints
 # ----------------------------------------------------------------------------
-# The kit has one extraction rule set, so both corners read the same SPEF.
-foreach corner {slow fast} {
+# The kit has one extraction rule set, so every corner reads the same SPEF. The SDC picks
+# its port reference registers from the arrivals as it is read, so it comes after the
+# parasitics. Read before them, its reference stood 14 ps later than sign-off's at the fast
+# corner in run 2026-12-22-route-4 and hid the hold misses at the L2 response inputs.
+foreach corner {slow typical fast} {
   read_spef -corner $corner $::env(BUILD_DIR)/5_route.spef
 }
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(FLOW_DIR)/paths.tcl
 
 proc repair_summary {file} {
   sta::redirect_file_begin $file
-  report_worst_slack -max
-  report_worst_slack -min
+  foreach corner {slow typical fast} {
+    puts "Corner $corner"
+    report_checks -path_delay max -scenes $corner -format slack_only
+    report_checks -path_delay min -scenes $corner -format slack_only
+  }
   report_tns
   report_check_types -max_slew -max_capacitance -max_fanout
+  report_checks -path_delay min -from [all_inputs] -group_path_count 10 -format end
   sta::redirect_file_end
 }
 
@@ -107,13 +114,16 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -repair_tns 100 -max_buffer_percent 5
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
+# The setup and hold repairs resize drivers, which left one slew and one capacitance miss of
+# the first pass on a trial of run 2026-12-22-route-4's database.
+repair_design
+
 # ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
-# Placement puts a buffer behind every input port, but the setup repairs may take one
-# out: in run 2026-12-22-route-3 scan_in[0], [1], [2] and [15] reached their first flop's
-# scan input directly. Each input port whose net has a load other than a buffer gets one
-# again, after the last repair, so that no later move removes it.
+# Placement keeps its input port buffers from the repairs. A port whose net still has a
+# load other than a buffer gets one again after the last repair (in run 2026-12-22-route-4,
+# before the buffers were kept, scan_in[0], [1], [2] and [15] reached a flop directly).
 set clock_ports [dict create]
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
