@@ -7,7 +7,7 @@ const
   NumWays      : 2;
   NumLines     : 3;
   MaxData      : 1;
-  ListDepth    : 2;
+  PoolSlots    : 3;
   L2QueueDepth : 2;
 
 type
@@ -15,7 +15,7 @@ type
   Way       : 0..NumWays-1;
   Line      : scalarset(NumLines);
   Data      : 0..MaxData;
-  ListCount : 0..ListDepth;
+  ListCount : 0..PoolSlots;
   QueueSlot : 0..L2QueueDepth-1;
   QueueSize : 0..L2QueueDepth;
 
@@ -143,6 +143,17 @@ begin
   end;
 end;
 
+-- parked records of all entries, which share one pool
+function pool_used() : ListCount;
+var n : ListCount;
+begin
+  n := 0;
+  for e : Entry do
+    n := n + entry[e].parked;
+  end;
+  return n;
+end;
+
 procedure clear_entry(e : Entry);
 begin
   entry[e].state := Free;
@@ -248,11 +259,12 @@ ruleset l : Line; store : boolean do
       e := entry_of(l);
       if e != NumEntries then
 
-        -- join a waiting entry, squash on a full list or a woken entry
+        -- join a waiting entry, squash on a full pool or a woken entry
         cover woken(entry[e].state) "access squashed by a woken entry";
-        cover entry[e].parked = ListDepth "access squashed by a full list";
-        if !woken(entry[e].state) & entry[e].parked < ListDepth then
+        cover !woken(entry[e].state) & pool_used() = PoolSlots "access squashed by a full pool";
+        if !woken(entry[e].state) & pool_used() < PoolSlots then
           entry[e].parked := entry[e].parked + 1;
+          cover entry[e].parked = PoolSlots "one entry holds every slot of the pool";
           if store then
             entry[e].has_store := true;
             entry[e].store_data := d;
@@ -263,7 +275,8 @@ ruleset l : Line; store : boolean do
         e := free_entry();
         w := victim_way();
         cover e = NumEntries "access squashed by a full queue";
-        if e != NumEntries & w != NumWays then
+        cover e != NumEntries & w != NumWays & pool_used() = PoolSlots "new entry refused by a full pool";
+        if e != NumEntries & w != NumWays & pool_used() < PoolSlots then
 
           -- reserve and invalidate the victim at once
           entry[e].line := l;
@@ -316,6 +329,8 @@ ruleset e : Entry do
   ==>
   var w : Way;
   begin
+    -- the replay frees the entry's slots
+    entry[e].parked := 0;
     if entry[e].has_store then
       entry[e].line_data := entry[e].store_data;
       latest[entry[e].line] := entry[e].store_data;

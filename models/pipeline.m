@@ -9,7 +9,7 @@ const
   NumWays       : 2;
   NumLines      : 3;
   NumRegs       : 2;
-  ListDepth     : 3;
+  PoolSlots     : 3;
   HistoryDepth  : 4;
   WindowDepth   : 7;
   BufferDepth   : 2;
@@ -34,6 +34,9 @@ type
   Line        : scalarset(NumLines);
   Reg         : scalarset(NumRegs);
   EntryMask   : array [Entry] of boolean;
+  PoolIndex   : 0..PoolSlots-1;
+  PoolCount   : 0..PoolSlots;
+  PairCount   : 0..(PoolSlots+1)/2;
 
   -- A load writes rd from memory, a store writes memory from src and a move
   -- writes rd from src. Every write stores the record's own number as the tag,
@@ -86,6 +89,23 @@ type
     ordered   : boolean;
   end;
 
+  -- one slot of the shared pool, tagged with its entry and list position
+  PoolSlot : record
+    valid    : boolean;
+    entry    : Entry;
+    position : PoolIndex;
+    item     : ParkedRecord;
+  end;
+
+  -- park registered at execute, taken by the pool at the next edge
+  ParkRequest : record
+    valid : boolean;
+    entry : Entry;
+    item  : ParkedRecord;
+  end;
+
+  ParkPair : array [Lane] of ParkRequest;
+
   EntryRecord : record
     state      : EntryState;
     line       : Line;
@@ -98,8 +118,7 @@ type
     wb_value   : Value;
     line_value : Value;
     dirty      : boolean;
-    list       : array [0..ListDepth-1] of ParkedRecord;
-    count      : 0..ListDepth;
+    count      : PoolCount;
     older      : EntryMask;
     after      : EntryMask;
     delay      : 0..RetireDelay-1;
@@ -123,6 +142,7 @@ type
     younger_cause : boolean;
     store_cause   : boolean;
     full_cause    : boolean;
+    room          : PoolCount;
     queue_cause   : boolean;
   end;
 
@@ -150,6 +170,8 @@ var
   hold          : boolean;
   hold_mask     : EntryMask;
   hold_register : boolean;
+  hold_pool     : boolean;
+  hold_target   : EntryOrNone;
   retired       : EntryMask;
   window        : array [0..WindowDepth-1] of boolean;
 
@@ -170,6 +192,8 @@ var
   squash_rec      : Rec;
   squash_mask     : EntryMask;
   squash_register : boolean;
+  squash_pool     : boolean;
+  squash_target   : EntryOrNone;
 
   -- bank with one set of two ways and one tag word per line
   valid            : array [Way] of boolean;
@@ -183,14 +207,21 @@ var
   invalidate_way   : Way;
   since_invalidate : 0..InvalidateGap;
 
-  -- miss queue, replay sequencer and L2
+  -- miss queue, parked record pool, replay sequencer and L2
   entry         : array [Entry] of EntryRecord;
   order         : array [Entry] of Entry;
   order_size    : 0..NumEntries;
   retire_pulse  : EntryMask;
+  pool          : array [PoolIndex] of PoolSlot;
+  park_q        : array [Lane] of ParkRequest;
   replay_active : boolean;
   replay_entry  : Entry;
-  replay_second : boolean;
+  replay_first  : boolean;
+  replay_pair   : PairCount;
+  replay_freed  : array [PoolIndex] of boolean;
+  rp            : array [Lane] of ParkedRecord;
+  rp_valid      : array [Lane] of boolean;
+  rp_last       : boolean;
   bubbles       : array [0..2] of boolean;
   l2_mem        : array [Line] of Value;
 
@@ -321,6 +352,75 @@ begin
   return exists i : 0..BufferDepth-1 do buffer[i].valid & buffer[i].way = w end;
 end;
 
+function pool_used() : PoolCount;
+var n : PoolCount;
+begin
+  n := 0;
+  for i : PoolIndex do
+    if pool[i].valid then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function parks_in_flight() : 0..2;
+var n : 0..2;
+begin
+  n := 0;
+  for ln : Lane do
+    if park_q[ln].valid then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+-- free slots less the parks that the pool takes at the next edge
+function pool_room() : PoolCount;
+begin
+  return PoolSlots - pool_used() - parks_in_flight();
+end;
+
+function slots_of(e : Entry) : PoolCount;
+var n : PoolCount;
+begin
+  n := 0;
+  for i : PoolIndex do
+    if pool[i].valid & pool[i].entry = e then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+-- records of an entry, with its parks in flight
+function list_count(e : Entry) : PoolCount;
+var n : PoolCount;
+begin
+  n := entry[e].count;
+  for ln : Lane do
+    if park_q[ln].valid & park_q[ln].entry = e then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+-- slots that an entry still holds, given the pairs read for its replay
+function expected_slots(e : Entry) : PoolCount;
+begin
+  if replayed(entry[e].state) | entry[e].state = Free then
+    return 0;
+  elsif replay_active & replay_entry = e & 2 * replay_pair >= entry[e].count then
+    return 0;
+  elsif replay_active & replay_entry = e then
+    return entry[e].count - 2 * replay_pair;
+  else
+    return entry[e].count;
+  end;
+end;
+
 function stage_empty(s : Stage) : boolean;
 begin
   return !s.token & !s.lane[0].valid & !s.lane[1].valid;
@@ -333,7 +433,8 @@ begin
          read_ptr = NumPairs & !fetch.valid & !d1.valid & !squash_q &
          stage_empty(dec) & stage_empty(bank_stage) & stage_empty(bank_out) & stage_empty(ret) &
          (forall e : Entry do entry[e].state = Free end) &
-         !replay_active & !bubbles[0] & !bubbles[1] & !bubbles[2] &
+         !replay_active & !replay_first & !bubbles[0] & !bubbles[1] & !bubbles[2] &
+         pool_used() = 0 & parks_in_flight() = 0 &
          buffer_count() = 0 & !exe_out.valid & !path_back.valid & !invalidate;
 end;
 
@@ -391,12 +492,28 @@ begin
   p.ordered := false;
 end;
 
-procedure clear_list(e : Entry);
+procedure clear_slot(i : PoolIndex);
 begin
-  for i : 0..ListDepth-1 do
-    clear_parked(entry[e].list[i]);
+  pool[i].valid := false;
+  undefine pool[i].entry;
+  undefine pool[i].position;
+  clear_parked(pool[i].item);
+end;
+
+procedure clear_park(ln : Lane);
+begin
+  park_q[ln].valid := false;
+  undefine park_q[ln].entry;
+  clear_parked(park_q[ln].item);
+end;
+
+procedure clear_rp();
+begin
+  for ln : Lane do
+    clear_parked(rp[ln]);
+    rp_valid[ln] := false;
   end;
-  entry[e].count := 0;
+  rp_last := false;
 end;
 
 procedure clear_entry(e : Entry);
@@ -412,7 +529,7 @@ begin
   undefine entry[e].wb_value;
   undefine entry[e].line_value;
   entry[e].dirty := false;
-  clear_list(e);
+  entry[e].count := 0;
   clear_mask(entry[e].older);
   clear_mask(entry[e].after);
   entry[e].delay := 0;
@@ -437,7 +554,7 @@ end;
 -- Park and squash decision of one pipeline record
 -- ============================================================================
 
-procedure decide(l : Lane; first_parks : boolean; first_target : EntryOrNone; var d : Decision);
+procedure decide(l : Lane; first_parks : boolean; var d : Decision);
 var
   r           : Rec;
   r0          : Rec;
@@ -445,7 +562,7 @@ var
   rd_pending  : boolean;
   pend        : EntryMask;
   line_at     : EntryOrNone;
-  list_full   : boolean;
+  pool_full   : boolean;
   cause_ways  : boolean;
 begin
   r := ret.lane[l].rec;
@@ -518,15 +635,10 @@ begin
   d.queue_cause := d.alloc & free_entry() = NumEntries;
   cause_ways := d.alloc & victim_way() = NumWays;
 
-  -- list occupancy, counting lane 0 when both park in one entry
-  list_full := false;
-  if d.target != NumEntries then
-    list_full := entry[d.target].count = ListDepth;
-    if l = 1 & first_parks & first_target = d.target & entry[d.target].count = ListDepth - 1 then
-      list_full := true;
-    end;
-  end;
-  d.full_cause := d.parks & list_full;
+  -- pool room, counting the parks in flight and lane 0 of the same cycle
+  d.room := pool_room();
+  pool_full := d.room = 0 | (l = 1 & first_parks & d.room = 1);
+  d.full_cause := d.parks & pool_full;
 
   -- hold mask, the union over the causes
   clear_mask(d.mask);
@@ -541,7 +653,9 @@ begin
     end;
   end;
   if d.full_cause then
-    d.mask[d.target] := true;
+    for f : Entry do
+      d.mask[f] := d.mask[f] | (busy(entry[f].state) & !replayed(entry[f].state));
+    end;
   end;
   if d.queue_cause then
     for f : Entry do
@@ -554,7 +668,7 @@ begin
     end;
   end;
 
-  d.register_hold := !d.miss_woken & !(d.miss & list_full) & !d.queue_cause & !cause_ways;
+  d.register_hold := !d.miss_woken & !d.queue_cause & !cause_ways;
   d.squash := d.woken_cause | d.younger_cause | d.store_cause | d.full_cause |
               d.queue_cause | cause_ways;
 end;
@@ -563,7 +677,8 @@ end;
 -- Park or commit one pipeline record
 -- ============================================================================
 
-procedure apply_record(l : Lane; d : Decision; var cycle_store : HistoryItem; var eo_next : StoreWord);
+procedure apply_record(l : Lane; d : Decision; var cycle_store : HistoryItem; var eo_next : StoreWord;
+                       var park_next : ParkPair);
 var
   r         : Rec;
   store     : boolean;
@@ -633,8 +748,9 @@ begin
       undefine item.mem_value;
     end;
     item.ordered := any_of(d.others);
-    entry[e].list[entry[e].count] := item;
-    entry[e].count := entry[e].count + 1;
+    park_next[l].valid := true;
+    park_next[l].entry := e;
+    park_next[l].item := item;
     for f : Entry do
       entry[e].after[f] := entry[e].after[f] | d.others[f];
     end;
@@ -679,7 +795,8 @@ end;
 -- Execute the pipeline records of one cycle
 -- ============================================================================
 
-procedure execute_pair(var squashed : boolean; var cycle_store : HistoryItem; var eo_next : StoreWord);
+procedure execute_pair(var squashed : boolean; var cycle_store : HistoryItem; var eo_next : StoreWord;
+                       var park_next : ParkPair);
 var
   d      : array [Lane] of Decision;
   r0     : Rec;
@@ -691,15 +808,11 @@ begin
   -- both decisions see the entries and scoreboard of the previous edge
   first := false;
   if ret.lane[0].valid then
-    decide(0, false, NumEntries, d[0]);
+    decide(0, false, d[0]);
     first := d[0].parks;
   end;
   if ret.lane[1].valid then
-    if first then
-      decide(1, true, d[0].target, d[1]);
-    else
-      decide(1, false, NumEntries, d[1]);
-    end;
+    decide(1, first, d[1]);
   end;
 
   -- lane 1 causes that involve lane 0
@@ -735,7 +848,7 @@ begin
         sq := ln;
         squashed := true;
       else
-        apply_record(ln, d[ln], cycle_store, eo_next);
+        apply_record(ln, d[ln], cycle_store, eo_next, park_next);
       end;
     end;
   end;
@@ -746,12 +859,24 @@ begin
     cover d[sq].queue_cause "squash: queue full";
     cover d[sq].store_cause "squash: store source pending";
     cover d[sq].younger_cause "squash: joining miss pending under a younger entry";
-    cover d[sq].full_cause "squash: list full";
+    cover d[sq].full_cause "squash: pool full";
+    cover d[sq].full_cause & d[sq].target != NumEntries &
+          !(exists i : PoolIndex do pool[i].valid & pool[i].entry = d[sq].target end) &
+          !(exists ln : Lane do park_q[ln].valid & park_q[ln].entry = d[sq].target end)
+      "park refused while the other entry's records fill the pool";
+    cover d[sq].full_cause & pool_used() < PoolSlots &
+          !(sq = 1 & first & pool_used() = PoolSlots - 1)
+      "park refused for a park in flight";
+    cover sq = 1 & d[1].full_cause & d[1].room = 1 "lane 1 refused for lane 0's park";
     squash_rec := ret.lane[sq].rec;
     assert squashes[squash_rec] < MaxSquashes "record squashed more often than it has causes";
     squashes[squash_rec] := squashes[squash_rec] + 1;
     squash_mask := d[sq].mask;
     squash_register := d[sq].register_hold;
+    squash_pool := d[sq].full_cause;
+    if d[sq].full_cause then
+      squash_target := d[sq].target;
+    end;
   end;
 end;
 
@@ -798,36 +923,22 @@ begin
   committed[r] := true;
 end;
 
--- Each replay slot takes the pair that the sequencer holds, the first two
--- records of the list and then the rest
-procedure replay_take();
+-- Each replay slot takes the pair that the sequencer read from the pool
+procedure replay_take(var load : boolean);
 var
-  e     : Entry;
-  base  : 0..2;
-  n     : 0..ListDepth;
-  last  : boolean;
+  e : Entry;
 begin
-  assert replay_active "replay slot without a replay pair";
+  assert replay_active & rp_valid[0] "replay slot without a replay pair";
   e := replay_entry;
-  if replay_second then
-    base := 2;
-  else
-    base := 0;
-  end;
-  n := entry[e].count - base;
-  if n > 2 then
-    n := 2;
-  end;
-  last := replay_second | entry[e].count <= 2;
-  cover n = 2 "replay pair of two records";
-  cover replay_second "list replayed in two slots";
-  for i : 0..1 do
-    if i < n then
-      replay_record(e, entry[e].list[base + i]);
+  cover rp_valid[1] "replay pair of two records";
+  cover replay_pair > 1 "list replayed in two slots";
+  for ln : Lane do
+    if rp_valid[ln] then
+      replay_record(e, rp[ln]);
     end;
   end;
 
-  if last then
+  if rp_last then
 
     -- last replay clears the scoreboard bits still under the entry
     for x : Reg do
@@ -842,13 +953,51 @@ begin
       entry[f].after[e] := false;
     end;
     entry[e].state := FillWait;
-    clear_list(e);
+    clear_rp();
     replay_active := false;
     undefine replay_entry;
-    replay_second := false;
+    replay_pair := 0;
+    for i : PoolIndex do
+      replay_freed[i] := false;
+    end;
   else
-    replay_second := true;
+    load := true;
   end;
+end;
+
+-- Pair k holds the records at positions 2k and 2k+1, and the read frees
+-- their slots
+procedure replay_read();
+var
+  e     : Entry;
+  n     : PoolCount;
+  found : array [Lane] of boolean;
+  ln    : Lane;
+begin
+  e := replay_entry;
+  assert !(exists x : Lane do park_q[x].valid & park_q[x].entry = e end)
+    "park in flight to a replaying entry";
+  n := entry[e].count;
+  clear_rp();
+  for x : Lane do
+    found[x] := false;
+    rp_valid[x] := 2 * replay_pair + x < n;
+  end;
+  rp_last := n <= 2 * replay_pair + 2;
+  for i : PoolIndex do
+    if pool[i].valid & pool[i].entry = e & pool[i].position / 2 = replay_pair then
+      ln := pool[i].position % 2;
+      assert !found[ln] "two slots hold one list position";
+      found[ln] := true;
+      rp[ln] := pool[i].item;
+      clear_slot(i);
+      replay_freed[i] := true;
+    end;
+  end;
+  for x : Lane do
+    assert found[x] = rp_valid[x] "replay pair misses a parked record";
+  end;
+  replay_pair := replay_pair + 1;
 end;
 
 -- ============================================================================
@@ -882,6 +1031,8 @@ begin
   hold := false;
   clear_mask(hold_mask);
   hold_register := false;
+  hold_pool := false;
+  undefine hold_target;
   clear_mask(retired);
   for i : 0..WindowDepth-1 do
     window[i] := false;
@@ -901,6 +1052,8 @@ begin
   undefine squash_rec;
   clear_mask(squash_mask);
   squash_register := false;
+  squash_pool := false;
+  undefine squash_target;
 
   for w : Way do
     valid[w] := false;
@@ -923,9 +1076,18 @@ begin
   end;
   order_size := 0;
   clear_mask(retire_pulse);
+  for i : PoolIndex do
+    clear_slot(i);
+    replay_freed[i] := false;
+  end;
+  for ln : Lane do
+    clear_park(ln);
+  end;
   replay_active := false;
   undefine replay_entry;
-  replay_second := false;
+  replay_first := false;
+  replay_pair := 0;
+  clear_rp();
   for i : 0..2 do
     bubbles[i] := false;
   end;
@@ -1049,6 +1211,11 @@ ruleset response : EntryOrNone do
     release        : boolean;
     issued_store   : boolean;
     in_window      : 0..WindowDepth;
+    park_next      : ParkPair;
+    load           : boolean;
+    free_slot      : array [PoolIndex] of boolean;
+    placed         : boolean;
+    pe             : Entry;
   begin
     pre_entry := entry;
     pre_order_size := order_size;
@@ -1141,13 +1308,19 @@ ruleset response : EntryOrNone do
     clear_history(cycle_store);
     clear_store(eo_next);
     squashed := false;
+    load := false;
+    for ln : Lane do
+      park_next[ln].valid := false;
+      undefine park_next[ln].entry;
+      clear_parked(park_next[ln].item);
+    end;
     cover ret.token & squash_q "replay slot in a squash cycle";
     if ret.token then
       assert !ret.lane[0].valid & !ret.lane[1].valid "pipeline record in a replay slot";
-      replay_take();
+      replay_take(load);
     end;
     if !squash_q then
-      execute_pair(squashed, cycle_store, eo_next);
+      execute_pair(squashed, cycle_store, eo_next, park_next);
     end;
     for i := HistoryDepth-1 to 1 by -1 do
       history[i] := history[i-1];
@@ -1197,19 +1370,55 @@ ruleset response : EntryOrNone do
     end;
 
     if response != NumEntries then
-      cover entry[response].count > pre_entry[response].count "record joins at the wake edge";
+      cover exists ln : Lane do park_next[ln].valid & park_next[ln].entry = response end
+        "record joins at the wake edge";
       entry[response].state := Woken;
     end;
+
+    -- replay read from the pool, one edge after the pick and at each take
+    for i : PoolIndex do
+      free_slot[i] := !pool[i].valid;
+    end;
+    if replay_first | load then
+      replay_read();
+    end;
+    replay_first := false;
+
+    -- parks of the last edge fill the lowest free slots, lane 0 first
+    for ln : Lane do
+      if park_q[ln].valid then
+        pe := park_q[ln].entry;
+        placed := false;
+        for i : PoolIndex do
+          if !placed & free_slot[i] then
+            cover replay_freed[i] & replay_active & entry[replay_entry].state = Replay
+              "slot freed by a replay taken while that replay goes on";
+            pool[i].valid := true;
+            pool[i].entry := pe;
+            pool[i].position := entry[pe].count;
+            pool[i].item := park_q[ln].item;
+            replay_freed[i] := false;
+            free_slot[i] := false;
+            placed := true;
+          end;
+        end;
+        assert placed "park finds no free slot in the pool";
+        entry[pe].count := entry[pe].count + 1;
+        cover entry[pe].count = PoolSlots "one entry holds every slot of the pool";
+      end;
+    end;
+    park_q := park_next;
 
     -- replay sequencer, bubbles two cycles apart for a list of three or more
     if pick != NumEntries then
       entry[pick].state := Replay;
       replay_active := true;
       replay_entry := pick;
-      replay_second := false;
+      replay_first := true;
+      replay_pair := 0;
       bubbles[0] := true;
       bubbles[1] := false;
-      bubbles[2] := entry[pick].count > 2;
+      bubbles[2] := list_count(pick) > 2;
     else
       bubbles[0] := bubbles[1];
       bubbles[1] := bubbles[2];
@@ -1309,13 +1518,21 @@ ruleset response : EntryOrNone do
       hold := any_of(squash_mask);
       hold_mask := squash_mask;
       hold_register := squash_register;
+      hold_pool := squash_pool;
+      if squash_pool then
+        hold_target := squash_target;
+      else
+        undefine hold_target;
+      end;
       clear_mask(retired);
 
     else
       cover hold & d1.valid & !bubble "decode holds a re-read record";
       if !stall & d1.valid then
         r0 := rec_of(d1.pair, 0);
-        r1 := rec_of(d1.pair, 1);
+        if d1.slot[1] then
+          r1 := rec_of(d1.pair, 1);
+        end;
         store_full := sb_count + in_window >= BufferDepth;
         blocked0 := d1.slot[0] & ((is_mem(r0) & starve >= StarveLimit) |
                                   (stream[r0].kind = Store & store_full));
@@ -1362,6 +1579,12 @@ ruleset response : EntryOrNone do
             (exists e : Entry do hold_mask[e] & replayed(pre_entry[e].state) end) &
             !(exists e : Entry do hold_mask[e] & (retired[e] | !busy(pre_entry[e].state)) end)
         "re-read hold released at the last replay";
+      cover hold & hold_pool & hold_register &
+            hold_target != NumEntries & busy(pre_entry[hold_target].state) &
+            !(hold_mask[hold_target] &
+              (retired[hold_target] | replayed(pre_entry[hold_target].state))) &
+            (exists e : Entry do hold_mask[e] & e != hold_target & replayed(pre_entry[e].state) end)
+        "refused park's hold released by the other entry's replay";
       for e : Entry do
         retired[e] := retired[e] | pre_retire[e];
       end;
@@ -1378,7 +1601,7 @@ ruleset response : EntryOrNone do
         fetch.valid := true;
         fetch.pair := read_ptr;
         fetch.slot[0] := resume_slot = 0;
-        fetch.slot[1] := true;
+        fetch.slot[1] := 2 * read_ptr + 2 <= NumRecords;
         resume_slot := 0;
         read_ptr := read_ptr + 1;
       end;
@@ -1388,6 +1611,8 @@ ruleset response : EntryOrNone do
     if !hold then
       clear_mask(hold_mask);
       hold_register := false;
+      hold_pool := false;
+      undefine hold_target;
       clear_mask(retired);
     end;
 
@@ -1424,6 +1649,8 @@ ruleset response : EntryOrNone do
       undefine squash_rec;
       clear_mask(squash_mask);
       squash_register := false;
+      squash_pool := false;
+      undefine squash_target;
     end;
     retire_pulse := pulses;
     cover exists e : Entry do entry[e].state = Alloc & entry[e].readout & !entry[e].requested &
@@ -1482,3 +1709,23 @@ invariant "final memory tags match a sequential run"
     ((exists w : Way do valid[w] & tag[w] = l & data[w] = seq_mem[l] end) |
      (!(exists w : Way do valid[w] & tag[w] = l end) & l2_mem[l] = seq_mem[l]))
   end;
+
+invariant "the pool holds its records and the parks in flight"
+  pool_used() + parks_in_flight() <= PoolSlots;
+
+invariant "a parked record's slot belongs to an entry that has not replayed"
+  forall i : PoolIndex do
+    pool[i].valid -> (busy(entry[pool[i].entry].state) & !replayed(entry[pool[i].entry].state))
+  end;
+
+invariant "each list position of an entry is held by one slot, below its count"
+  forall i : PoolIndex do
+    pool[i].valid ->
+      (pool[i].position < entry[pool[i].entry].count &
+       forall j : PoolIndex do
+         (j != i & pool[j].valid & pool[j].entry = pool[i].entry) -> pool[j].position != pool[i].position
+       end)
+  end;
+
+invariant "an entry holds a slot for each record not yet read for replay"
+  forall e : Entry do slots_of(e) = expected_slots(e) end;
