@@ -55,14 +55,18 @@ FLOORPLAN_INPUTS = $(BUILD_DIR)/1_synth.v $(FLOW_DIR)/load.tcl $(FLOW_DIR)/floor
                    $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/config.mk
 PLACE_INPUTS     = $(BUILD_DIR)/2_floorplan.odb $(SDC_FILE) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/place.tcl \
                    $(FLOW_DIR)/paths.tcl $(FLOW_DIR)/config.mk
-REPAIR_INPUTS    = $(BUILD_DIR)/3_1_global_place.odb $(FLOW_DIR)/place_repair.tcl $(FLOW_DIR)/paths.tcl
+REPAIR_INPUTS    = $(BUILD_DIR)/3_1_global_place.odb $(FLOW_DIR)/place_repair.tcl $(FLOW_DIR)/paths.tcl \
+                   $(FLOW_DIR)/port_buffers.tcl
 SCAN_INPUTS      = $(BUILD_DIR)/3_place.odb $(FLOW_DIR)/scan_stitch.tcl
 CTS_INPUTS       = $(BUILD_DIR)/$(CTS_START).odb $(SDC_FILE) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/paths.tcl \
+                   $(FLOW_DIR)/port_buffers.tcl \
                    $(FLOW_DIR)/backend.mk
 GRT_INPUTS       = $(BUILD_DIR)/4_cts.odb $(SDC_FILE) $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/paths.tcl \
+                   $(FLOW_DIR)/port_buffers.tcl \
                    $(FLOW_DIR)/backend.mk
 DRT_INPUTS       = $(BUILD_DIR)/5_1_global_route.odb $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/backend.mk
 REPAIR_ROUTE_INPUTS = $(BUILD_DIR)/5_route.odb $(SDC_FILE) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/route_repair.tcl \
+                   $(FLOW_DIR)/port_buffers.tcl \
                    $(FLOW_DIR)/paths.tcl $(FLOW_DIR)/backend.mk $(FLOW_DIR)/route_repair.mk
 
 $(BUILD_DIR)/synth.key: FORCE

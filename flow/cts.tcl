@@ -86,6 +86,8 @@ detailed_placement
 
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -max_passes 10 -setup_margin $::env(SETUP_MARGIN_PS)
+source $::env(FLOW_DIR)/port_buffers.tcl
+buffer_bare_ports tree_port_buffer
 detailed_placement
 optimize_mirroring
 check_placement -verbose

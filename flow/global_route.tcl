@@ -62,6 +62,8 @@ repair_timing -setup -repair_tns 100 -max_passes 10 -setup_margin $::env(SETUP_M
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -repair_tns 100 -max_buffer_percent 5
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
+source $::env(FLOW_DIR)/port_buffers.tcl
+buffer_bare_ports route_port_buffer
 
 # Cells that the repairs did not add or resize are locked, so that legalisation moves only
 # the new ones and the repaired paths keep their placement.

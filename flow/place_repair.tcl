@@ -28,21 +28,6 @@ estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
-# Setup repair took out the buffers of four scan inputs in run 2026-12-22-route-4, so every
-# input port's buffer is kept from later repairs. The flag stays in the database.
-set kept 0
-foreach bterm [[ord::get_db_block] getBTerms] {
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
-  foreach iterm [[$bterm getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[string match input* [$inst getName]]} {
-      $inst setDoNotTouch 1
-      incr kept
-    }
-  }
-}
-puts "Input port buffers kept from repair: $kept"
-
 global_connect
 write_db $::env(BUILD_DIR)/3_2_repair_design.odb
 
@@ -59,6 +44,9 @@ foreach round {1 2} {
   repair_timing -setup -repair_tns 20 -max_passes 20
   detailed_placement
 }
+source $::env(FLOW_DIR)/port_buffers.tcl
+buffer_bare_ports place_port_buffer
+detailed_placement
 check_placement -verbose
 global_connect
 

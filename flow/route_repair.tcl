@@ -121,34 +121,8 @@ repair_design
 # ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
-# Placement keeps its input port buffers from the repairs. A port whose net still has a
-# load other than a buffer gets one again after the last repair (in run 2026-12-22-route-4,
-# before the buffers were kept, scan_in[0], [1], [2] and [15] reached a flop directly).
-set clock_ports [dict create]
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    dict set clock_ports [get_property $source full_name] 1
-  }
-}
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
-  if {[dict exists $clock_ports [$bterm getName]]} continue
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [llength [$net getITerms]] == 0} continue
-  set bare 0
-  foreach iterm [$net getITerms] {
-    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set bare 1
-    }
-  }
-  if {!$bare} continue
-  incr port_buffers
-  insert_buffer -net [get_nets [$net getName]] \
-    -buffer_cell [lindex $::env(BUFFER_CELL) 0] -buffer_name port_buffer_$port_buffers
-  puts "Port buffer added behind [$bterm getName]"
-}
-puts "Port buffers added: $port_buffers"
+source $::env(FLOW_DIR)/port_buffers.tcl
+buffer_bare_ports port_buffer
 repair_summary $report_dir/5_3_after_repair_summary.rpt
 
 # ----------------------------------------------------------------------------
