@@ -150,3 +150,84 @@ following table.
      - medium
      - ``l2_req_write`` gets a synchronous reset to 0, like ``l2_req_valid``.
      - ``scripts/xcheck.sh`` (every control output known after reset)
+
+
+4. Review of the parked-record pool
+===================================
+
+An independent review of the changed specification, which read only the
+documents, reported ten findings on the pool of parked records. Each finding
+was checked against the RTL. Nine are defects of the text alone, and the RTL
+does what the corrected text states. P3 is also a minor RTL defect, which costs
+throughput but no record. The RTL is frozen for the layout run, so every
+change is to the text, which now states the RTL behaviour. The outcome is listed in the
+following table. The tests are in the pool section of the bench and run under
+``test=review``, and each of them fails on a scratch copy of the RTL with the
+rule that it covers broken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 30 25
+
+   * - Finding
+     - Case
+     - Defect of
+     - Change
+     - Test or run
+   * - P1
+     - A join that parks in the cycle that ends at its entry's wake edge is taken by the pool at the next edge, the earliest pick edge. A pick that read only the count register would leave it out, so it would never replay and its slot would leak.
+     - text
+     - The pick counts the parks registered at the last edge, which the pool takes at the pick edge, as the RTL does (Sections 5.6 and 5.7).
+     - ``tb/rtm_tb.sv, run test=review`` (``pool_wake_edge``: the join's execute edge from 3 before to 2 after the wake edge, with one park, both lanes, and a sixteenth record behind fifteen in that cycle, then the entry allocated again with three records, checked by copy traps, ``RECORDS`` and ``SQUASHES``)
+   * - P2
+     - A held record whose slot was read for replay is in no slot for four edges before it executes, and a record in a lower slot may be younger. A report formed from valid slots would let ``trp_ack`` count the held record, or ``trp_empty`` rise, before its check.
+     - text
+     - The report names the first record of the oldest entry that waits, is woken or is replaying, up to the take of its last pair, and ``trp_empty`` waits for it (Section 5.7, interface specification Section 5.3).
+     - ``tb/rtm_tb.sv, run test=review`` (``pool_held_replay``: a failing held miss with L2 delays of 1 to 30 cycles, and a held record behind a late failing miss and a younger miss parked after an older entry replayed, trap edge against acknowledge edge at the ports)
+   * - P3
+     - The mask of a refused park holds an entry whose last pair has been read but not taken. Its take releases the hold with no slot freed, and the record is refused a second time.
+     - RTL (throughput only) and text
+     - The RTL is kept. The text no longer claims that the first release frees slots. It states the mask from the busy bits, the release at the take of the last pair, and at most one further squash and hold per refusal (Section 5.3).
+     - ``tb/rtm_tb.sv, run test=review`` (``pool_refused_release``: one record in A and fifteen in B, then a sixteenth join and a register park in one pair at steps -3 to 9 from A's pick, expecting 2 squashes up to step 4 and 1 from step 5)
+   * - P4
+     - The text did not say whether a full pool applies to a record that cannot park for another cause, nor the kind of the two causes that read the record again at once.
+     - text
+     - A full pool is a cause for every record that would park. The hold is of the retirement kind when a miss to a woken entry, a full queue or reserved ways applies, and of the replay kind otherwise. The two causes that read the record again at once add no mask entry and do not change the kind (Section 5.3).
+     - not tested. The rule is stated as the RTL does it, and no directed case was written within this change.
+   * - P5
+     - The hold row of Section 3 released a full-pool hold only at retirement, and a mixed hold at a replay, against Section 5.3. Whether a replay before the hold counts was not stated.
+     - text
+     - Section 3 uses the kinds of Section 5.3 and states that having taken the last pair is a level that holds until retirement.
+     - not tested separately. ``pool_refused_release`` shows the release of a full-pool hold at a take, not at a retirement.
+   * - P6
+     - At an edge at which a replay read frees a slot and the pool takes a park, the text did not say which slots are free, nor that the read copies the records.
+     - text
+     - The record fills the lowest slot whose valid bit is clear before the edge, so a slot read at that edge is filled at the next one at the earliest. The edge that reads a pair copies its records (Sections 5.2 and 5.7).
+     - ``tb/rtm_tb.sv, run test=review`` (``pool_slot_reuse``: four records of A, two of them stores, replay while joins to B park one a cycle, with both of A's pair reads on take edges of B's joins in six of twelve cases)
+   * - P7
+     - The take that ends the replay, and the fill start after it, were not defined, so a store in the last pair could miss the fill.
+     - text
+     - The take is the edge that ends the pair's execute cycle. The entry enters its fill at that edge. The fill does not start while the merge register holds a store of the entry, and it reads the line buffer, which holds still (Sections 5.7 and 5.8).
+     - ``tb/rtm_tb.sv, run test=review`` (``pool_last_store``: lists of 1 to 16 records ending with a store of a tainted tag into the missed line, then a load and check of the byte)
+   * - P8
+     - One word, slot, named the pool slots, the replay slots and the lanes of a pair.
+     - text
+     - Sections 3, 5.2, 5.3 and 5.7 say pool slot and replay slot.
+     - not tested, editorial
+   * - P9
+     - Sections 1, 3, 6 and 7 and the interface specification still spoke of lists where the pool is meant, and Section 7 did not name the pool's reset state.
+     - text
+     - The module table, Section 3, the Section 6 plan terms, the Section 7 reset list and the ``trp_empty`` text are updated. The items on the protocol models are not changed here, since Section 5.12 is being revised separately.
+     - not tested, editorial
+   * - P10
+     - Widths were given for 16 slots and 4 entries only, the cell table predates the pool, and Section 6 gave about 210 misses in one place and 215 in others.
+     - text
+     - Section 5.2 gives the widths in terms of ``ParkSlots`` and ``MQ_ENTRIES``, with ``ParkSlots`` at 16 for every entry count. Section 5.11 says that its counts predate the pool, and Section 6 gives 215 misses throughout.
+     - not tested, editorial
+
+The review's findings R1 to R10 are P1 to P10 here, since R1 to R10 already
+name the findings of the plan review. Findings P4 and P5 change the text only
+and have no directed test. Their rules are those of the RTL, but a test of the
+lane-1 allocation and the reserved-ways case with a full pool is still open.
+Finding P3 stays open for the next RTL change. Forming the mask from the
+entries that own a pool slot or a park in flight would save the second squash.

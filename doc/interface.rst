@@ -632,8 +632,8 @@ at most two a cycle. A held record's trap, if it is reported, is visible on
 ---------
 
 ``trp_empty`` is a register. It is high when no accepted record remains in
-the skid buffer, the FIFO, the pipeline or the parked lists, and every
-acknowledge has been given. Its next state includes a pair being accepted at
+the skid buffer, the FIFO, the pipeline or the miss queue, parked or read for
+replay and not yet executed, and every acknowledge has been given. Its next state includes a pair being accepted at
 the same edge, so it is low from the accepting edge E0 on, in the cycle after
 E0. The core therefore samples ``trp_empty`` for a pair only from edge E1 on.
 The acknowledge of every held record appears no later than the cycle in which

@@ -87,7 +87,7 @@ table, one module per file.
    * - ``rtm_shadow_rf``
      - 64 x 8 shadow tag registers, one clock gate per register
    * - ``rtm_mq``
-     - miss and write-back queue, parked lists, line buffers, L2 request order, replay
+     - miss and write-back queue, pool of parked records, line buffers, L2 request order, replay
    * - ``rtm_trap``
      - trap register and lost-failure count
    * - ``rtm_cfg``
@@ -236,7 +236,7 @@ other hold.
      - ``replay_bubble`` from the miss queue is high
      - frees an execute cycle for a replay pair
    * - re-read
-     - from the squash until an entry of ``squash_hold_mask`` is free, has retired since the squash or, for a register cause, has replayed its list (Section 5.3)
+     - from the squash until an entry of ``squash_hold_mask`` is free or has retired since the squash or, for a hold of the replay kind, has taken its last replay pair (Section 5.3)
      - the resource that caused the squash is free when the record returns
    * - store-buffer room
      - a store to bank *b* while ``sb_count[b]`` plus the stores issued to *b* in the last 7 cycles is 2 or more
@@ -253,10 +253,14 @@ other holds apply to one slot. Slot 1 never passes slot 0, so a held slot 0
 also holds slot 1, and when only slot 1 is held, slot 0 issues alone as in a
 bank-conflict split. The set of retired entries that releases the re-read hold
 is cleared at the edge that ends the cycle in which ``squash_q`` is high, and
-it collects every ``mq_retire`` pulse from then on.
+it collects every ``mq_retire`` pulse from then on. Having taken the last
+replay pair is a level, not an event. It holds from the edge at which execute
+takes the entry's last pair until the entry retires, so a replay that ended
+before the squash releases the hold at once.
 
 The miss queue asks for an execute cycle by raising ``replay_bubble`` for one
-cycle per wanted replay slot. D2 then sends no valid lane and sets a token,
+cycle per wanted replay slot, which is an execute cycle that carries a replay
+pair. D2 then sends no valid lane and sets a token,
 which travels with the crossbar and bank-stage registers and is never killed
 by a squash, so every bubble gives exactly one replay slot. In the cycle in
 which the bank-stage register holds the token, the return register loads the
@@ -272,8 +276,8 @@ compares each record's tag word address with the stores that will be older
 than it at execute, and compares its line and set with the miss queue entries.
 The results are registered with the return register. Execute registers its
 register writes, scoreboard updates, allocation, parks and replayed stores at
-E8, and the register file, scoreboard, miss queue entries, lists and line
-buffers take them at E9. A read in the return stage therefore sees the writes
+E8, and the register file, scoreboard, miss queue entries, pool of parked
+records and line buffers take them at E9. A read in the return stage therefore sees the writes
 of the execute cycle before it through a bypass, which compares registered
 register numbers, and execute adds an entry allocated at the previous edge
 through a registered line and set compare.
@@ -466,20 +470,28 @@ and immediate, byte index, sequence number and held bit. Stores and tag writes
 never park for a register reason. Records that do not park go on, so
 independent records run under up to ``MQ_ENTRIES`` misses.
 
-The lists of all entries share one pool of ``ParkSlots`` slots, 16 in this
-design. A slot holds one parked record, the number of the entry in which it
-parked, its position in that entry's list and a valid bit. Each entry also
-keeps a count of the records parked in it, which runs from 0 to 16. Execute
-registers a park at its execute edge, and the pool takes it at the next edge.
-There the record fills the lowest free slot, and when both lanes park, lane 0
-takes the lowest and lane 1 the next. The record's position is its entry's
-count at that edge, plus one for lane 1 when lane 0 parks in the same entry at
-the same edge, and the count grows by the records that the entry takes. The
+The lists of all entries share one pool of ``ParkSlots`` pool slots, 16 in
+this design for every value of ``MQ_ENTRIES``. A pool slot holds one parked
+record, the index of the entry in which it parked, its position in that
+entry's list and a valid bit. Each entry also keeps a count of the records
+parked in it, which runs from 0 to ``ParkSlots``. Execute registers a park at
+its execute edge, and the pool takes it at the next edge. The record fills the
+lowest pool slot whose valid bit is clear before that edge. When both lanes
+park, lane 0 takes the lowest such slot and lane 1 the next. A slot whose
+record is read for replay at the same edge is still valid before it, so it is
+not filled before the following edge. The record's position is its entry's
+count before the edge, plus one for lane 1 when lane 0 parks in the same entry
+at the same edge, and the count grows by the records that the entry takes. The
 positions of an entry's records thus run from 0 in program order. An entry may
-hold any number of slots up to the whole pool, and a park is refused only when
-the pool has no free slot for it (Section 5.3). A slot frees at the edge at
-which its record is read for replay (Section 5.7), and the entry's count
-returns to zero when the entry retires.
+hold any number of pool slots up to the whole pool, and a park is refused only
+when the pool has no free slot for it (Section 5.3). A pool slot frees at the
+edge at which its record is read for replay (Section 5.7), and the entry's
+count returns to zero when the entry retires.
+
+The widths follow ``ParkSlots``. A count has log2(``ParkSlots`` + 1) bits,
+rounded up, and a position log2(``ParkSlots``) bits. A slot's tag holds the
+entry index of log2(``MQ_ENTRIES``) bits, rounded up, the position and the
+valid bit. That is 7 bits at 4 entries and 16 slots, and 9 bits at 12 entries.
 
 5.3 Squash and re-read
 ----------------------
@@ -488,11 +500,14 @@ A record that cannot park is squashed with every younger record in flight and
 read again from the FIFO. The causes are listed in the following table, with
 the entries of ``squash_hold_mask`` that release the re-read hold and the event
 that releases it. When several causes apply to the squashed record, the mask
-is the union of their entries. A register cause or a full pool releases the
-hold when an entry of the mask has replayed its list, and the other causes when
-an entry of the mask has retired. When causes of both kinds apply, the hold
-waits for a retirement. An entry of the mask that is free releases the hold in
-either case.
+is the union of their entries. The hold is of the retirement kind when one of
+the first three causes of the table applies, and of the replay kind otherwise.
+A hold of the replay kind is released when an entry of the mask has taken its
+last replay pair, and a hold of either kind when an entry of the mask is free
+or has retired since the squash. The two causes that read the record again at
+once add no entry to the mask and do not change the kind. When only they
+apply, the mask is empty and decode does not hold. When lane 0 is squashed,
+the mask and the kind are those of lane 0.
 
 .. list-table::
    :header-rows: 1
@@ -519,8 +534,8 @@ either case.
    * - a store or tag write that hits while a register that it uses is pending
      - the entries of its pending registers
      - replay done
-   * - a miss or a register park that finds no free slot in the pool
-     - every busy entry that has not replayed its list
+   * - a miss or a register park that finds no free pool slot
+     - every busy entry that has not taken its last replay pair
      - replay done
    * - lane 1 needs a new entry in the cycle in which lane 0 allocates
      - none
@@ -533,14 +548,24 @@ A store or tag write whose register is pending would change memory behind
 younger hits, so it is squashed rather than parked. Decode holds the re-read
 record until the resource is free.
 
-The free slots that a park may use are the slots whose valid bit is clear in
-the execute cycle, less the parks registered at the last edge, which the pool
-takes at the next one. Lane 0 is refused when none is left. Lane 1 is refused
-when none is left, or when one is left and lane 0 parks in the same cycle.
-Slots that free at the edge ending the cycle are not counted. A miss that needs
-a new entry allocates none when its park is refused. The entries that hold
-slots are busy and have not replayed their lists, so the first of them to
-replay frees slots and releases the hold.
+The free pool slots that a park may use are the slots whose valid bit is
+clear in the execute cycle, less the parks registered at the last edge, which
+the pool takes at the next one. Lane 0 is refused when none is left. Lane 1 is
+refused when none is left, or when one is left and lane 0 parks in the same
+cycle. Slots that free at the edge ending the cycle are not counted. A full
+pool is a cause for every record that would park, a miss or a register park,
+also when another cause applies to it. A miss that needs a new entry allocates
+none when its park is refused.
+
+The mask of a full pool is taken from the busy bits, and it includes an entry
+allocated at the last edge. An entry whose last pair has been read, but not yet
+taken by execute, holds no pool slot and is still in the mask. When its take
+releases the hold, no slot has been freed, and the re-read record is refused
+again with a mask that no longer holds that entry. Nothing parks while the
+record is held, so the second hold is released by an entry that frees slots.
+A refused park thus costs at most one further squash and hold. An entry that
+lane 0 allocates in the same cycle is not in lane 1's mask, which only delays
+the release.
 
 5.4 Victim reservation
 ----------------------
@@ -589,10 +614,13 @@ write-back's data during a line read.
 
 The L2 answers a read with one 256-bit beat tagged with the entry number, and
 responses may return in any order across entries. The response is registered
-at the edge that accepts it. At the next edge the beat is written into the
-entry's line buffer and the entry is woken. A record that parks in the entry
-at that same edge is replayed with the others. A miss that reaches execute
-after that edge finds the entry woken and is squashed (Section 5.3).
+at the edge that accepts it. At the next edge, the wake edge, the beat is
+written into the entry's line buffer and the entry is woken. A record whose
+execute cycle ends at the wake edge still finds the entry waiting and parks.
+Its park is registered at the wake edge and taken by the pool at the next
+edge, which is the earliest pick edge, and it is replayed with the others
+(Section 5.7). A miss whose execute cycle ends after the wake edge finds the
+entry woken and is squashed (Section 5.3).
 
 5.7 Replay
 ----------
@@ -600,20 +628,39 @@ after that edge finds the entry woken and is squashed (Section 5.3).
 Woken entries replay one at a time. Of the woken entries that wait for no
 other entry (Section 5.2), the lowest entry index goes first. An entry replays
 its list in program order, two records per replay slot. A list of *n* records
-takes *n*/2 slots, rounded up, and slot *k* carries the records at positions
-2\ *k* and 2\ *k*\ +1, the second only when *n* is larger than 2\ *k*\ +1.
-The number of slots is fixed when the entry is picked, one edge after it was
-woken at the earliest, since no record parks in a woken entry.
+takes *n*/2 replay slots, rounded up, and replay slot *k* carries the records
+at positions 2\ *k* and 2\ *k*\ +1, the second only when *n* is larger than
+2\ *k*\ +1. The number of replay slots is fixed when the entry is picked, one
+edge after it was woken at the earliest. At the pick, *n* is the entry's count
+plus the parks to the entry that were registered at the last edge, which the
+pool takes at the pick edge itself. A park registered at the wake edge is thus
+counted by a pick at the next edge. No park is registered after the wake edge,
+since no record parks in a woken entry.
 
-The miss queue raises ``replay_bubble`` once per slot, first in the cycle after
-the pick and then every second cycle, so consecutive bubbles of an entry are
-two cycles apart. The return stage of each pair then finds the stores of the
-pair before it in the merge register of the line buffer. The first pair is
-read from the pool one edge after the pick, and each later pair at the edge at
-which execute takes the pair before it, so a record that parked at the wake
-edge is replayed with the others. A pair is found by the entry number and
-positions of the slots, and the edge that reads it frees its slots. The pair
-that carries ``rp_last`` is the last, and its take ends the replay.
+The miss queue raises ``replay_bubble`` once per replay slot, first in the
+cycle after the pick and then every second cycle, so consecutive bubbles of an
+entry are two cycles apart. The return stage of each pair then finds the
+stores of the pair before it in the merge register of the line buffer. The
+first pair is read from the pool one edge after the pick, when a park taken at
+the pick edge is in its pool slot, and each later pair at the edge at which
+execute takes the pair before it. A pair is found by the entry index and the
+positions held in the pool slots. The edge that reads a pair copies its
+records into the replay pair register and frees their pool slots. Execute
+takes a pair at the edge that ends its execute cycle. That is four edges after
+the read for the first pair, and two edges after it for each later pair. The
+pair that carries ``rp_last`` is the last, and its take
+ends the replay and moves the entry to its fill.
+
+A record read for replay is no longer in a pool slot, yet it has not
+completed. The acknowledge pointer therefore stops at the FIFO entry of the
+first record of the oldest entry, by allocation, that waits, is woken or is
+replaying. When no entry is in these states, it stops at a miss that
+allocates in that cycle. The miss queue registers this sequence number, so the
+report is one edge late. An entry stays in it from its
+allocating edge to the edge at which execute takes its last pair. The first
+record of the oldest such entry is never younger than a record still parked or
+in replay, so the report errs only on the old side. ``trp_empty`` stays low
+while the acknowledge pointer is held.
 
 A replayed record that missed takes its word from the line buffer, with the
 stores of every earlier pair applied, and lane 1 takes lane 0's merged word
@@ -625,7 +672,13 @@ clears the scoreboard bits that are still under the entry.
 5.8 Fill
 --------
 
-The fill starts after the last replay. It writes words 0 to 3 and the tag word
+The fill starts after the last replay. The entry enters its fill at the edge
+at which execute takes its last pair. Stores and tag writes of that pair are
+registered in the merge register at the same edge and written into the line
+buffer at the next one. The fill does not start while the merge register holds
+a store of the entry, so its first macro write comes after the line buffer
+holds every replayed store. The fill reads its words from the line buffer,
+which does not change during the fill. It writes words 0 to 3 and the tag word
 of the reserved way in idle bank cycles, with the dirty bit set if any replayed
 store or tag write changed the line, and then sets the way valid and most
 recently used. A fill that ran alongside the replays could overwrite a replayed
@@ -677,8 +730,10 @@ and sizing in the ABC script, 20 SRAM macros in addition).
 
 Each entry holds a 256-bit line buffer, the entries share a pool of 16 parked
 records (Section 5.2), and the execute and replay selects grow with the entry
-count, so every size lies above the target and 4 comes nearest. The pool holds
-as many records as four lists of four and adds a 7-bit tag to each slot. With
+count, so every size lies above the target and 4 comes nearest. The counts in
+the table were taken before the pool, with a private list of four records per
+entry. The pool holds as many records as four such lists and adds a tag of 7
+bits to each pool slot at 4 entries (Section 5.2). With
 the buffering and sizing steps removed from the ABC script, synthesis at 4
 entries gives 65,528 cells. Placement adds taps, scan flops and repair
 buffers, and the placed count is given in the run records. The throughput figure is restated for 4 entries in
@@ -691,8 +746,9 @@ Two Murphi models check the L2 message protocol and the lookup, store-buffer,
 parking and replay pipeline. ``make model`` runs both outside CI, with rumur
 and its C output built with ``-O2 -mcx16``, on 4 threads with a limit of 300 s
 each. It fails on an error, on a cover point that is never reached and on the
-time limit. The models are listed in the following table. Its run times were
-measured on 3 threads, with detailed routing sharing the machine.
+time limit. The models are listed in the following table. Its state counts and
+run times were measured on 4 threads, with a physical-design run sharing the
+machine.
 
 .. list-table::
    :header-rows: 1
@@ -705,27 +761,29 @@ measured on 3 threads, with detailed routing sharing the machine.
      - Run time
    * - ``models/l2_port.m``
      - ownership, data and order of line reads and write-backs, a message that the receiver's state does not expect, every entry retires and the port drains (liveness), stuck states
-     - 2 entries, one set of 2 ways, 3 lines, 1-bit lines, lists of 2 records, L2 queue of 2
-     - 2,413,538
-     - 75 s
+     - 2 entries sharing a pool of 3 parked records, one set of 2 ways, 3 lines, 1-bit lines, L2 queue of 2
+     - 1,847,547
+     - 31 s
    * - ``models/pipeline.m``
-     - every record takes effect exactly once in program order with the tags of a sequential execution, forwarding, scoreboard, replay order, ownership of reserved ways, no readout while a store to the victim is in flight, deadlock (stuttering), at most 3 squashes of one record
-     - 4 records in 2 pairs, one bank with one set of 2 ways, 3 lines, 2 registers, 2 entries with lists of 3, buffer of 2, history of 4, window of 7
-     - 7,579,850
-     - 75 to 95 s
+     - every record takes effect exactly once in program order with the tags of a sequential execution, forwarding, scoreboard, replay order, pool room with the parks in flight, one slot for each list position, slots freed at the replay read, ownership of reserved ways, no readout while a store to the victim is in flight, deadlock (stuttering), at most 3 squashes of one record
+     - 4 records in 2 pairs, one bank with one set of 2 ways, 3 lines, 2 registers, 2 entries sharing a pool of 3 parked records, buffer of 2, history of 4, window of 7
+     - 7,787,074
+     - 45 s
 
-``make model`` took about 3 min 15 s on 3 threads, depending on the load of the machine.
+The two targets took 53 s and 33 s, compilation included, on 4 threads and
+with a physical-design run sharing the machine.
 
-The message model has 5 cover points. They reach the squashes for a woken
-entry, a full list and a full queue, out-of-order responses, and a read queued
-behind its line's write-back. The pipeline model has 31 cover points, which
+The message model has 7 cover points. They reach the squashes for a woken
+entry, a full pool and a full queue, a new entry refused by a full pool, one
+entry holding every slot of the pool, out-of-order responses, and a read queued
+behind its line's write-back. The pipeline model has 37 cover points, which
 reach the following:
 
 * every squash cause that the model can reach,
 * joins, parks of hits and moves for a register, lane-1 parks, a store that
   misses with a pending source, and a record parked under the younger of two
   entries, which is then replayed,
-* two-record replays, a list replayed in two slots, a younger entry woken
+* two-record replays, a list replayed in two replay slots, a younger entry woken
   before the older one has replayed, a replay slot in a squash cycle and a join
   at the wake edge,
 * forwarding from the store history and from the store buffer,
@@ -734,15 +792,53 @@ reach the following:
   invalidation, and a write-back ahead of a read of the same line,
 * the decode holds for a re-read record and for buffer room, slot 0 issuing
   while slot 1 is held, the pair split for a bank conflict, and a register hold
-  released at the last replay.
+  released at the last replay,
+* one entry holding all 3 slots of the pool, a park refused only for a park in
+  flight, a lane-1 park refused for lane 0's park of the same cycle, a park
+  refused while the other entry's records fill the pool, the hold of such a
+  record released by the other entry's replay, and a slot freed by a replay
+  read that a park takes while that replay goes on.
 
 Each property of the first versions was seen to fail once on a mutated copy of
 its model. On the current pipeline model, seven copies with one rule broken
 each fail: retirement 1 edge after the fill, the scoreboard cleared at the
 first replay or at the pick, a record parked under the oldest entry, a pick
 that ignores the order bits, a register hold released at the wake, and a
-readout requested at the 1st edge without the invalidation gap. No
-counterexample against the rules of the design was found at these sizes.
+readout requested at the 1st edge without the invalidation gap. Seven further
+copies each break one rule of the pool of Section 5.2, and each fails. They are
+listed in the following table, with the length of the counterexample in rule
+firings, record draws included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 46 14
+
+   * - Broken rule
+     - Failing property
+     - Firings
+   * - a slot is not freed when its record is read for replay
+     - invariant "an entry holds a slot for each record not yet read for replay"
+     - 15
+   * - the room leaves out the parks in flight
+     - invariant "the pool holds its records and the parks in flight"
+     - 13
+   * - lane 1's room leaves out lane 0's park of the same cycle
+     - invariant "the pool holds its records and the parks in flight"
+     - 13
+   * - the hold of a refused park is also released at the wake of an entry of the mask
+     - assertion "record squashed more often than it has causes"
+     - 38
+   * - the hold mask of a refused park is the record's own entry
+     - assertion "record squashed more often than it has causes"
+     - 37
+   * - replay reads the pair by slot index in place of list position
+     - assertion "replay pair misses a parked record"
+     - 15
+   * - lane 1 takes lane 0's position when both park in one entry
+     - invariant "each list position of an entry is held by one slot, below its count"
+     - 13
+
+No counterexample against the rules of the design was found at these sizes.
 
 The message model leaves out the following:
 
@@ -750,7 +846,8 @@ The message model leaves out the following:
   one step each,
 * bursts, because a line is one data value of 1 bit and a store always writes
   the other value,
-* lists longer than 2 records, and all but the latest store of a list,
+* a pool of more than 3 records, which slot holds which record, and all but
+  the latest store of a list,
 * replay and fill as separate steps, because each is one step, and a squashed
   access changes nothing and may be retried at any time,
 * ``l2_req_ready`` low for any reason other than a full L2 queue, and resets.
@@ -758,8 +855,9 @@ The message model leaves out the following:
 The pipeline model leaves out the following:
 
 * more than four records, so the store buffer never fills, a window shorter
-  than 7 would not be caught, the buffer overflow check is never near failing
-  and the ``bank_need_idle`` hold is never reached,
+  than 7 would not be caught, the buffer overflow check is never near failing,
+  the ``bank_need_idle`` hold is never reached and no list holds more than 3
+  records,
 * a second bank, so two memory records never share an execute cycle, and lane
   1's forwarding from slot 0 of pipeline records and the squash for a second
   allocation in one cycle are not reached, nor, with two entries, the squash
@@ -864,12 +962,11 @@ entries reach, and with the following exceptions:
 * The registers of the L2 port are left out. Their delay lies within the
   model's free choice of the L2 response time, and the message model checks
   the port.
-* Each entry has a private list of 3 records in place of a share of the pool
-  of Section 5.2, and a park is refused when its entry's list is full. A list
-  of 3 already takes two replay slots and reaches the refused park. Neither
-  model has the pool's shared slots, so a list longer than 3 records, a park
-  refused for another entry's records and the release of that hold by another
-  entry's replay are not checked.
+* The pool has 3 slots in place of 16. One entry can hold the whole pool, and
+  a list of 3 already takes two replay slots, but a list of 4 records or more
+  is not checked. A stream of 5 records with a pool of 4 slots reaches such a
+  list, and it ran for 432 s over 75.9 million states without an error and
+  without finishing, past the time limit.
 
 
 6. Throughput
@@ -880,11 +977,12 @@ offers two records every cycle, all classes forwarded with policy 2. Of the
 records, 25% are loads and 15% are stores. Half of the loaded registers are
 read within the next four records. 2% of the lookups miss, and a quarter of
 the victims are dirty. The L2 model accepts one request a cycle and answers 20
-cycles after accepting it. The stream holds 31,200 records, so that the
-measured window holds about 210 misses.
+cycles after accepting it. The stream holds 31,200 records, and the measured
+window holds 215 misses.
 
 The plan estimate adds the cycles that each record costs beyond the peak of
-two a cycle. The terms are listed in the following table.
+two a cycle. It was made for private lists of four parked records per entry,
+before the pool of Section 5.2. The terms are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -919,6 +1017,9 @@ that is, while fewer than about one miss in six fills its list of four. A
 full list of a miss costs about as much as a stall on the miss, because the
 re-read record waits until the entry retires. The estimate does not change
 between 4 and 12 entries, because the queue is rarely full at this miss rate.
+With the pool, a list may take up to 8 replay slots and so 8 bubbles, and a
+refused park takes the place of a full list in the squash term. The measured
+figures below replace these plan terms.
 
 These are plan figures, made for 8 entries. Because the queue size moved to 4
 (Section 5.11), the throughput figure is restated from the workload run at 4,
@@ -1110,8 +1211,11 @@ state, so they change when the reset is asserted and not one edge later.
 A reset of one domain alone does the following:
 
 * ``rst_mon_n`` returns the skid buffer, the FIFO pointers, the pipeline, the
-  cache valid and LRU bits, the store buffers, the miss queue, the scoreboard,
-  the trap state, the counters and the configuration to their reset values.
+  cache valid and LRU bits, the store buffers, the miss queue entry states and
+  counts, the pool slot valid bits and used count, the replay sequencer, the
+  scoreboard, the trap state, the counters and the configuration to their reset
+  values. The records in the pool slots, their tags and the line buffers are
+  payload and have no reset.
   Every class is then ignored. The trace and L2 ports accept nothing,
   ``trp_empty`` is high, and a pending trap is withdrawn. APB accesses end with
   an error.

@@ -2551,6 +2551,458 @@ module rtm_tb;
   endtask
 
   // ==========================================================================
+  // Parked-record pool: wake-edge parks, held records, full-pool holds, slot
+  // reuse and stores in the last replay pair
+  // ==========================================================================
+
+  // Edges counted here, so that acceptances, L2 responses, traps and
+  // acknowledges compare with one another
+  longint      pool_edge = 0;
+  longint      pool_accept_edge [bit [31:0]];
+  longint      pool_rsp_edge [bit [34:0]];
+  longint      pool_trap_edge [bit [31:0]];
+  longint      pool_ack_edge = -1;
+  logic [34:0] pool_read_line [bit [3:0]];
+
+  always @(posedge clk_mon) begin
+    pool_edge++;
+    if (rst_mon_n) begin
+      if (trc_valid[0] && trc_ready) begin
+        pool_accept_edge[trc_rec0[31:0]] = pool_edge;
+      end
+      if (trc_valid[1] && trc_ready) begin
+        pool_accept_edge[trc_rec1[31:0]] = pool_edge;
+      end
+      if (l2_req_valid && l2_req_ready && !l2_req_write) begin
+        pool_read_line[l2_req_id] = l2_req_addr;
+      end
+      if (l2_rsp_valid && l2_rsp_ready && pool_read_line.exists(l2_rsp_id)) begin
+        pool_rsp_edge[pool_read_line[l2_rsp_id]] = pool_edge;
+      end
+      if (trp_trap && !pool_trap_edge.exists(trp_pc)) begin
+        pool_trap_edge[trp_pc] = pool_edge;
+      end
+      if (trp_ack != 2'd0) begin
+        pool_ack_edge = pool_edge;
+      end
+    end
+  end
+
+  function automatic logic [31:0] pool_next_pc();
+    return 32'h0001_0000 + 32'((bench.pc_count + 1) << 2);
+  endfunction
+
+  // A byte of the line whose taint is set, in a given word
+  function automatic logic [39:0] pool_tainted(input logic [39:0] line, input int word);
+    logic [39:0] at;
+    at = line + 40'(8 * word + $urandom_range(7));
+    bench.set_taint(at, 1'b1);
+    return at;
+  endfunction
+
+  // Copies that check rs1.T, spaced so that no trap is lost under another
+  task automatic pool_check_regs(input int regs [$]);
+    foreach (regs[i]) begin
+      bench.push1(bench.rec(ClsCopy, 58, regs[i], 0), 4);
+    end
+    wait_idle();
+  endtask
+
+  task automatic pool_expect_traps(input int predicted0, input int reported0, input string what);
+    if (bench.n_predicted - predicted0 != bench.n_reported - reported0) begin
+      mismatch($sformatf("%s: %0d failures predicted, %0d trapped", what, bench.n_predicted - predicted0,
+                         bench.n_reported - reported0));
+    end
+  endtask
+
+  task automatic pool_wait_read(input logic [34:0] line);
+    while (!l2.read_outstanding(line)) begin
+      @(posedge clk_mon);
+    end
+  endtask
+
+  task automatic pool_wait_accept(input logic [31:0] pc);
+    while (!pool_accept_edge.exists(pc)) begin
+      @(posedge clk_mon);
+    end
+  endtask
+
+  // The L2 answers held reads from the edge after this
+  task automatic pool_release();
+    @(negedge clk_mon);
+    l2.hold = 1'b0;
+  endtask
+
+  // A join parks in the cycle in which its entry is woken, and the entry is
+  // picked at the next edge, the earliest. The join is taken by the pool at the
+  // pick edge, so the pick counts it. Offset 0 puts the join's execute edge on
+  // the wake edge, and from offset 1 the join finds the entry woken and is
+  // squashed. Form 0 parks one record in that cycle, form 1 both lanes, and
+  // form 2 a sixteenth record behind fifteen. The entry is then allocated again
+  // with three records, which a slot left over from the first list would spoil.
+  task automatic pool_wake_case(input int form, input int gap, output int offset);
+    logic [39:0] line;
+    logic [39:0] again;
+    logic [39:0] at [4];
+    logic [31:0] join_pc;
+    int          sent;
+    int          records0;
+    int          records1;
+    int          squashes0;
+    int          squashes1;
+    int          predicted0;
+    int          reported0;
+    int          regs [$];
+
+    line = bench.tag_byte(bench.new_tag(), 36 + gap % 8, form);
+    bench.preload_line(line[39:5], InitRandom);
+    l2.line_delay[line[39:5]] = 1;
+    for (int w = 0; w < 4; w++) begin
+      at[w] = pool_tainted(line, w);
+    end
+    bench.push(bench.r_imm(3, bench.tag_value(0)), bench.r_imm(4, bench.tag_value(0)));
+    wait_idle();
+    read_counter(RegRecords, records0);
+    read_counter(RegSquashes, squashes0);
+    predicted0 = bench.n_predicted;
+    reported0  = bench.n_reported;
+    sent       = int'(bench.pc_count);
+
+    l2.hold = 1'b1;
+    bench.push1(bench.r_load(1, at[0]));
+    bench.push1(bench.r_load(2, at[1]));
+    if (form == 2) begin
+      for (int i = 0; i < 13; i++) begin
+        bench.push1(bench.r_load(5 + i, line + 40'(8 * (i % 4) + i % 8)));
+      end
+    end
+    pool_wait_read(line[39:5]);
+    wait_drained();
+    join_pc = pool_next_pc();
+    if (form == 1) begin
+      bench.push(bench.r_load(3, at[2]), bench.r_union(4, 1, 61));
+    end else begin
+      bench.push1(bench.r_load(3, at[2]));
+    end
+    pool_wait_accept(join_pc);
+    cycles(gap);
+    pool_release();
+    wait_idle();
+    l2.line_delay.delete();
+    offset = int'(pool_accept_edge[join_pc] + 8 - (pool_rsp_edge[line[39:5]] + 1));
+    read_counter(RegSquashes, squashes1);
+    if (offset <= 2 && squashes1 - squashes0 != ((offset >= 1) ? 1 : 0)) begin
+      mismatch($sformatf("wake-edge park, form %0d, offset %0d: %0d squashes, expected %0d", form, offset,
+                         squashes1 - squashes0, (offset >= 1) ? 1 : 0));
+    end
+    regs = (form == 1) ? '{3, 4} : '{3};
+    pool_check_regs(regs);
+
+    // The entry again, with records at positions 0 to 2
+    again = bench.tag_byte(bench.new_tag(), 44 + gap % 8, form);
+    bench.preload_line(again[39:5], InitRandom);
+    bench.push(bench.r_imm(5, bench.tag_value(0)), bench.r_imm(6, bench.tag_value(0)));
+    bench.push1(bench.r_imm(7, bench.tag_value(0)));
+    wait_idle();
+    for (int k = 0; k < 3; k++) begin
+      bench.push1(bench.r_load(5 + k, pool_tainted(again, k)));
+    end
+    wait_idle();
+    pool_check_regs('{5, 6, 7});
+    read_counter(RegRecords, records1);
+    sent = int'(bench.pc_count) - sent;
+    if (records1 - records0 != sent) begin
+      mismatch($sformatf("wake-edge park, form %0d, offset %0d: RECORDS %0d, expected %0d", form, offset,
+                         records1 - records0, sent));
+    end
+    pool_expect_traps(predicted0, reported0, $sformatf("wake-edge park, form %0d, offset %0d", form, offset));
+  endtask
+
+  // The L2 answer is released 2 to 7 edges after the join's acceptance,
+  // which puts the join's execute edge 2 after to 3 before the wake edge
+  task automatic pool_wake_edge();
+    int offset;
+    int covered [int];
+
+    for (int form = 0; form < 3; form++) begin
+      covered.delete();
+      for (int release_after = 2; release_after <= 7; release_after++) begin
+        pool_wake_case(form, release_after, offset);
+        covered[offset] = 1;
+      end
+      for (int o = -1; o <= 1; o++) begin
+        if (!covered.exists(o)) begin
+          mismatch($sformatf("wake-edge park, form %0d: the sweep missed offset %0d", form, o));
+        end
+      end
+    end
+  endtask
+
+  // A held load that misses, alone in the block, with L2 delays of 1 to 30
+  // cycles. Its pair is read from the pool four edges before it executes, and
+  // its acknowledge and trp_empty wait for its check. Then a failing miss whose
+  // L2 answer is late, with a younger miss parked after an older entry has
+  // replayed and freed its slot, and a held record behind both. The held
+  // record's acknowledge waits for the failing miss.
+  task automatic pool_held_replay();
+    logic [39:0] line;
+    logic [39:0] early;
+    logic [39:0] late;
+    logic [39:0] young;
+    logic [31:0] held_pc;
+    logic [31:0] fail_pc;
+    logic [31:0] young_pc;
+
+    for (int delay = 1; delay <= 30; delay++) begin
+      line = bench.tag_byte(bench.new_tag(), 20 + delay % 16, delay % 4);
+      bench.preload_line(line[39:5], InitClear);
+      l2.line_delay[line[39:5]] = delay;
+      held_pc       = pool_next_pc();
+      pool_ack_edge = -1;
+      bench.push1(bench.r_load(9, line + 40'($urandom_range(31)), ClsHeldLoad));
+      wait_idle();
+      l2.line_delay.delete();
+      if (!pool_trap_edge.exists(held_pc) || pool_ack_edge < 0 || pool_trap_edge[held_pc] > pool_ack_edge) begin
+        mismatch($sformatf("held miss, L2 delay %0d: trap at edge %0d, acknowledge at edge %0d", delay,
+                           pool_trap_edge.exists(held_pc) ? pool_trap_edge[held_pc] : -1, pool_ack_edge));
+      end
+    end
+
+    for (int later = 0; later < 4; later++) begin
+      early = bench.tag_byte(bench.new_tag(), 30 + later, 0);
+      late  = bench.tag_byte(bench.new_tag(), 30 + later, 1);
+      young = bench.tag_byte(bench.new_tag(), 30 + later, 2);
+      bench.preload_line(early[39:5], InitRandom);
+      bench.preload_line(late[39:5], InitClear);
+      bench.preload_line(young[39:5], InitRandom);
+      l2.line_delay[early[39:5]] = 6;
+      l2.line_delay[late[39:5]]  = 100;
+      l2.line_delay[young[39:5]] = 6 + 20 * later;
+      pool_ack_edge = -1;
+      bench.push1(bench.r_load(10, early));
+      fail_pc = pool_next_pc();
+      bench.push1(bench.r_load(11, late, ClsLoadChk, 61));
+      young_pc = pool_next_pc();
+      bench.push1(bench.r_load(12, young), 40);
+      held_pc = pool_next_pc();
+      bench.push1(bench.rec(ClsHeld, 13, 61, 61), 8);
+      wait_idle();
+      l2.line_delay.delete();
+      if (pool_accept_edge[young_pc] + 8 <= pool_rsp_edge[early[39:5]] + 3) begin
+        mismatch($sformatf("held record behind a late miss, case %0d: the young miss parked before the older entry replayed",
+                           later));
+      end
+      if (!pool_trap_edge.exists(fail_pc) || pool_ack_edge < 0 || pool_trap_edge[fail_pc] > pool_ack_edge
+          || pool_ack_edge <= pool_rsp_edge[late[39:5]]) begin
+        mismatch($sformatf("held record behind a late miss, case %0d: response at edge %0d, trap at edge %0d, acknowledge at edge %0d",
+                           later, pool_rsp_edge[late[39:5]], pool_trap_edge.exists(fail_pc) ? pool_trap_edge[fail_pc] : -1,
+                           pool_ack_edge));
+      end
+    end
+  endtask
+
+  // Entry A holds one record and entry B fifteen, which fills the pool, and B's
+  // L2 answer is late. A pair follows whose lane 0 is a sixteenth join to B and
+  // whose lane 1 parks in B for a register. Step k puts the pair's execute cycle
+  // k cycles after A's pick. Up to step 1 the pool is full and lane 0 is
+  // refused. From step 2 A's slot is free, lane 0 takes it and lane 1 is
+  // refused. Either refusal holds on A and B, and A releases the hold when it
+  // takes its last pair at step 5, with no slot freed, so lane 1 is refused a
+  // second time. From step 5 A has replayed and lane 1 is refused once.
+  task automatic pool_refused_case(input bit from_accept, input int gap, output int step);
+    logic [39:0] first;
+    logic [39:0] second;
+    logic [31:0] pair_pc;
+    int          expected;
+    int          squashes0;
+    int          squashes1;
+    int          predicted0;
+    int          reported0;
+
+    first  = bench.tag_byte(bench.new_tag(), 10 + gap % 8, 0);
+    second = bench.tag_byte(bench.new_tag(), 10 + gap % 8, 1);
+    bench.preload_line(first[39:5], InitRandom);
+    bench.preload_line(second[39:5], InitRandom);
+    l2.line_delay[first[39:5]]  = 1;
+    l2.line_delay[second[39:5]] = 160;
+    bench.push1(bench.r_imm(36, bench.tag_value(0)));
+    wait_idle();
+    read_counter(RegSquashes, squashes0);
+    predicted0 = bench.n_predicted;
+    reported0  = bench.n_reported;
+    l2.hold = 1'b1;
+    bench.push1(bench.r_load(1, first));
+    for (int i = 0; i < ParkSlots - 1; i++) begin
+      bench.push1(bench.r_load(20 + i, pool_tainted(second, i % 4)));
+    end
+    pool_wait_read(first[39:5]);
+    wait_drained();
+    if (gap < 0) begin
+      pool_release();
+      cycles(-gap);
+    end
+    pair_pc = pool_next_pc();
+    bench.push(bench.r_load(35, second + 40'(31)), bench.r_union(36, 20, 61));
+    if (from_accept && gap < 0) begin
+      while (!(trc_valid[0] && trc_rec0[31:0] == pair_pc)) begin
+        @(posedge clk_mon);
+      end
+      cycles(gap + 8);
+      pool_release();
+    end else if (from_accept) begin
+      pool_wait_accept(pair_pc);
+    end
+    if (gap >= 0) begin
+      cycles(gap);
+      pool_release();
+    end
+    wait_idle();
+    l2.line_delay.delete();
+    step     = int'(pool_accept_edge[pair_pc] + 8 - (pool_rsp_edge[first[39:5]] + 2));
+    expected = (step <= 4) ? 2 : 1;
+    read_counter(RegSquashes, squashes1);
+    if (squashes1 - squashes0 != expected) begin
+      mismatch($sformatf("refused park, step %0d: %0d squashes, expected %0d", step, squashes1 - squashes0,
+                         expected));
+    end
+    pool_check_regs('{36});
+    pool_expect_traps(predicted0, reported0, $sformatf("refused park, step %0d", step));
+  endtask
+
+  // The L2 answer for A is released from 3 edges before the pair is offered to
+  // 9 edges after, 4 to 7 edges after the pair is first offered, and 0 to 3
+  // edges after it is accepted, which puts the pair's execute cycle from 3 before
+  // A's pick to 9 after. The acceptance moves by an edge or two with the phase
+  // of the APB clock, so the steps next to the window are run more than once.
+  task automatic pool_refused_release();
+    int step;
+    int covered [int];
+
+    for (int release_after = -3; release_after <= 9; release_after++) begin
+      pool_refused_case(1'b0, release_after, step);
+      covered[step] = 1;
+    end
+    for (int release_after = -4; release_after <= 3; release_after++) begin
+      pool_refused_case(1'b1, release_after, step);
+      covered[step] = 1;
+    end
+    for (int again = 0; again < 6; again++) begin
+      pool_refused_case(1'b0, 1 + again % 2, step);
+      covered[step] = 1;
+    end
+    for (int k = 1; k <= 5; k++) begin
+      if (!covered.exists(k)) begin
+        mismatch($sformatf("refused park: the sweep missed step %0d", k));
+      end
+    end
+  endtask
+
+  // Entry A replays four records, two loads and two stores, while joins to
+  // entry B park one a cycle. In the covering cases a join is taken at each
+  // edge that reads one of A's pairs, so a slot frees and another fills at one
+  // edge.
+  task automatic pool_slot_reuse();
+    logic [39:0] first;
+    logic [39:0] second;
+    logic [39:0] stored;
+    logic [39:0] cleared;
+    logic [31:0] stream_pc;
+    longint      pick;
+    int          covering;
+    int          predicted0;
+    int          reported0;
+    int          regs [$];
+
+    covering = 0;
+    for (int shift = 0; shift < 12; shift++) begin
+      first  = bench.tag_byte(bench.new_tag(), 52 + shift % 4, 2);
+      second = bench.tag_byte(bench.new_tag(), 52 + shift % 4, 3);
+      bench.preload_line(first[39:5], InitRandom);
+      bench.preload_line(second[39:5], InitRandom);
+      l2.line_delay[first[39:5]]  = 1;
+      l2.line_delay[second[39:5]] = 200;
+      stored  = first + 40'(8 + $urandom_range(7));
+      cleared = pool_tainted(first, 2);
+      bench.set_taint(stored, 1'b0);
+      regs = '{1, 2};
+      for (int i = 0; i < 12; i++) begin
+        regs.push_back(20 + i);
+      end
+      foreach (regs[i]) begin
+        bench.push1(bench.r_imm(regs[i], bench.tag_value(0)));
+      end
+      wait_idle();
+      predicted0 = bench.n_predicted;
+      reported0  = bench.n_reported;
+
+      l2.hold = 1'b1;
+      bench.push1(bench.r_load(20, pool_tainted(second, 0)));
+      bench.push1(bench.r_load(1, pool_tainted(first, 0)));
+      bench.push1(bench.r_store(60, stored));
+      bench.push1(bench.r_load(2, stored));
+      bench.push1(bench.r_store(61, cleared));
+      pool_wait_read(first[39:5]);
+      wait_drained();
+      stream_pc = pool_next_pc();
+      for (int i = 1; i < 12; i++) begin
+        bench.push1(bench.r_load(20 + i, pool_tainted(second, i % 4)));
+      end
+      pool_wait_accept(stream_pc);
+      cycles(shift);
+      pool_release();
+      wait_idle();
+      l2.line_delay.delete();
+      pick = pool_rsp_edge[first[39:5]] + 2;
+      if (pool_accept_edge[stream_pc] + 8 <= pick && pool_accept_edge[stream_pc] + 18 >= pick + 5) begin
+        covering++;
+      end
+      pool_check_regs(regs);
+      bench.push1(bench.r_load(3, cleared, ClsLoadChk, 61));
+      bench.push1(bench.r_check(3), 4);
+      wait_idle();
+      pool_expect_traps(predicted0, reported0, $sformatf("slot reuse, shift %0d", shift));
+    end
+    if (covering == 0) begin
+      mismatch("slot reuse: no case put a join's take on both of A's pair reads");
+    end
+  endtask
+
+  // Lists of 1 to 16 records whose last record stores a tainted tag into the
+  // missed line, with no other traffic, so that the fill starts at once. A load
+  // of the byte after the fill must see the taint.
+  task automatic pool_last_store();
+    logic [39:0] line;
+    logic [39:0] target;
+    logic [31:0] check_pc;
+    int          predicted0;
+    int          reported0;
+
+    for (int n = 1; n <= ParkSlots; n++) begin
+      line   = bench.tag_byte(bench.new_tag(), 24 + n % 8, n % 4);
+      bench.preload_line(line[39:5], InitRandom);
+      target = line + 40'(8 * (n % 4) + $urandom_range(7));
+      bench.set_taint(target, 1'b0);
+      l2.line_delay[line[39:5]] = 40;
+      predicted0 = bench.n_predicted;
+      reported0  = bench.n_reported;
+      for (int i = 0; i < n - 1; i++) begin
+        bench.push1(bench.r_load(1 + i, line + 40'(($urandom_range(31)))));
+      end
+      bench.push1(bench.r_store(60, target));
+      wait_idle();
+      l2.line_delay.delete();
+      bench.push1(bench.r_load(40, target));
+      check_pc = pool_next_pc();
+      bench.push1(bench.r_check(40), 4);
+      wait_idle();
+      if (!pool_trap_edge.exists(check_pc)) begin
+        mismatch($sformatf("store in the last pair of a list of %0d records did not reach the line", n));
+      end
+      pool_expect_traps(predicted0, reported0, $sformatf("last-pair store, list of %0d", n));
+    end
+  endtask
+
+  // ==========================================================================
   // review: directed cases of the design review table
   // ==========================================================================
   task automatic test_review();
@@ -2647,6 +3099,11 @@ module rtm_tb;
     review_two_entries();
     review_store_window();
     review_pair_share();
+    pool_wake_edge();
+    pool_held_replay();
+    pool_refused_release();
+    pool_slot_reuse();
+    pool_last_store();
 
     // Short monitor reset while an APB access waits
     errors_seen = 0;
