@@ -3003,6 +3003,88 @@ module rtm_tb;
   endtask
 
   // ==========================================================================
+  // Registers pending under a late entry while earlier entries retire
+  // ==========================================================================
+
+  // One to three early lines take the lowest entries and a late line the next
+  // one, with seven loads whose registers are tainted before and loaded clean.
+  // A check of an early register parks in entry 0. Once the early entries have
+  // replayed, checks of the seven registers must still park behind the late
+  // loads, since a last replay clears only the registers pending under its own
+  // entry (Lyddite-RTM specification, Sections 5.2 and 5.7). A check that runs
+  // before the late entry replays reads the tainted value and traps.
+  task automatic review_pending_entry();
+    logic [39:0] late;
+    logic [39:0] early [3];
+    logic [39:0] loaded [7];
+    logic [31:0] check_pc;
+    longint      early_done;
+    int          base;
+    int          count;
+    int          traps0;
+    int          predicted0;
+
+    for (int group = 0; group < 8; group++) begin
+      base  = 1 + 7 * group;
+      count = 1 + group % 3;
+      late  = bench.tag_byte(bench.new_tag(), 60, 3);
+      bench.preload_line(late[39:5], InitRandom);
+      l2.line_delay[late[39:5]] = 200;
+      for (int e = 0; e < count; e++) begin
+        early[e] = bench.tag_byte(bench.new_tag(), 57 + e, e, e, e);
+        bench.preload_line(early[e][39:5], InitRandom);
+        bench.set_taint(early[e], 1'b0);
+        l2.line_delay[early[e][39:5]] = 24;
+      end
+      for (int i = 0; i < 7; i++) begin
+        loaded[i] = late + 40'(4 * i + i % 4);
+        bench.set_taint(loaded[i], 1'b0);
+        bench.push1(bench.r_imm(base + i, bench.tag_value(1)));
+      end
+      wait_idle();
+      traps0     = bench.traps_seen;
+      predicted0 = bench.n_predicted;
+
+      // Early entries, then the late one
+      for (int e = 0; e < count; e++) begin
+        bench.push1(bench.r_load(57 + e, early[e]));
+      end
+      bench.push1(bench.r_load(base, loaded[0]));
+      for (int i = 1; i < 7; i += 2) begin
+        bench.push(bench.r_load(base + i, loaded[i]), bench.r_load(base + i + 1, loaded[i + 1]));
+      end
+      bench.push1(bench.r_check(57));
+
+      // Early entries replayed
+      for (int e = 0; e < count; e++) begin
+        while (!pool_rsp_edge.exists(early[e][39:5])) begin
+          @(posedge clk_mon);
+        end
+      end
+      cycles(24);
+      early_done = pool_edge;
+
+      check_pc = pool_next_pc();
+      bench.push1(bench.r_check(base));
+      for (int i = 1; i < 7; i += 2) begin
+        bench.push(bench.r_check(base + i), bench.r_check(base + i + 1));
+      end
+      wait_idle();
+      l2.line_delay.delete();
+
+      if (pool_accept_edge[check_pc] <= early_done
+          || pool_accept_edge[check_pc] + 8 >= pool_rsp_edge[late[39:5]]) begin
+        mismatch($sformatf("pending entry, group %0d: checks accepted at edge %0d, outside edges %0d to %0d",
+                           group, pool_accept_edge[check_pc], early_done, pool_rsp_edge[late[39:5]] - 8));
+      end
+      if (bench.traps_seen != traps0 || bench.n_predicted != predicted0) begin
+        mismatch($sformatf("pending entry, group %0d: %0d traps, %0d predicted, registers %0d to %0d read before their loads",
+                           group, bench.traps_seen - traps0, bench.n_predicted - predicted0, base, base + 6));
+      end
+    end
+  endtask
+
+  // ==========================================================================
   // review: directed cases of the design review table
   // ==========================================================================
   task automatic test_review();
@@ -3099,6 +3181,7 @@ module rtm_tb;
     review_two_entries();
     review_store_window();
     review_pair_share();
+    review_pending_entry();
     pool_wake_edge();
     pool_held_replay();
     pool_refused_release();
