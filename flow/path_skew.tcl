@@ -30,7 +30,8 @@ puts [format "%9s %9s  %s" "slack ps" "skew ps" "start -> end"]
 foreach check $checks {
   set slack [expr {1e12 * [dict get $check slack]}]
   set route "[dict get $check startpoint] -> [dict get $check endpoint]"
-  if {[dict get $check type] ne "check" || ![dict exists $check target_clock_path]} {
+  if {[dict get $check type] ne "check" || ![dict exists $check target_clock_path]
+      || ![dict exists $check source_clock_path]} {
     continue
   }
   if {[llength $skews] == $::env(SKEW_PATHS)} {
