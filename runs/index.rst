@@ -75,3 +75,13 @@ and a whole ``signoff run`` (its whole run A).
      - 0 at both routings (M2 0.50, M3 0.30, M4 to M7 0.10)
      - 0 (router and deck)
      - 19,351.8 (cells 12,095.3, macros 7,256.5), 61.0%
+   * - 2026-12-22-route-5
+     - 7bcf36f (RTL), d7c143d (flow), whole flow from an empty build folder
+     - detailed routing, repair on the routed database routed to the end, final database and
+       GDS, whole ``signoff run`` (slack, clocks and goals open; recorded in ``runs/signoff.csv``)
+     - +10.5 (sign-off, func SS); -68.5 before the repair (flow, on the SPEF)
+     - 0
+     - -17.9 ps at FF, 8 endpoints; -6.2 ps at TT, 3 endpoints (sign-off)
+     - 0 at both routings (M2 0.50, M3 0.30, M4 to M7 0.10)
+     - 0 (router and deck)
+     - 20,084.2 (cells 12,827.7, macros 7,256.5), 63.3%
