@@ -195,3 +195,163 @@ The final database timed at 1.1765 ns at the slow corner (flow's STA, one corner
 the clk_mon period and uncertainty changed in a scratch copy) gives WNS -31.2 ps, TNS
 -298.9 ps and 20 failing endpoints; the worst ends at ``tr_valid[1]`` and two register-file clock
 gate enables.
+
+6. Slew and capacitance nets of run route-4
+===========================================
+
+The 58 slew pins and 2 capacitance pins of run 2026-12-22-route-4 sit on the 17 nets listed in
+the following table (from that run's routed database, timed by the flow at the slow corner), and
+on the port net of ``scan_in[0]``, which had lost its buffer. Each is a flop or gate of drive 1
+or 2 driving 70 to 155 um, so the cause is wire length, not fanout: none of them has more than
+13 loads. Whether a net runs over a macro was not checked. The global-route estimate put their
+slew at 229 to 314 ps, under
+the 320 ps limit, so the repair at global route now works to a 30% slew and capacitance margin,
+and in this run no pin is over either limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Driver
+     - Loads
+     - Length (um, half perimeter)
+     - x (um)
+     - y (um)
+     - Ring channel (y 44 to 80 um)
+     - Pins over
+   * - ``_013206_``
+     - ``u_mq.merge_entry[3]$_DFF_P_/QN`` (SDFHx1_ASAP7_75t_L)
+     - 6
+     - 91.9
+     - 119 to 150
+     - 30 to 91
+     - crosses the ring channel
+     - 7
+   * - ``_025011_``
+     - ``_071821_/Y`` (NOR2x1_ASAP7_75t_L)
+     - 9
+     - 85.8
+     - 83 to 152
+     - 91 to 108
+     - within a bank half
+     - 9
+   * - ``_001651_``
+     - ``cfg_rdata[19]$_SDFF_PP0_/QN`` (SDFHx1_ASAP7_75t_L)
+     - 2
+     - 114.5
+     - 68 to 182
+     - 3 to 3
+     - within a bank half
+     - 3
+   * - ``dec_uop[38]``
+     - ``_065462_/Y`` (INVx2_ASAP7_75t_R)
+     - 5
+     - 154.7
+     - 79 to 208
+     - 18 to 44
+     - within a bank half
+     - 3
+   * - ``_021097_``
+     - ``_066916_/Y`` (AOI21x1_ASAP7_75t_L)
+     - 2
+     - 87.9
+     - 82 to 169
+     - 29 to 30
+     - within a bank half
+     - 4
+   * - ``_001640_``
+     - ``cfg_rdata[8]$_SDFF_PP0_/QN`` (SDFHx1_ASAP7_75t_L)
+     - 2
+     - 107.9
+     - 78 to 181
+     - 3 to 8
+     - within a bank half
+     - 3
+   * - ``_062731_``
+     - ``_071109_/Y`` (AO21x1_ASAP7_75t_L)
+     - 1
+     - 107.1
+     - 59 to 141
+     - 86 to 112
+     - within a bank half
+     - 2
+   * - ``_008863_``
+     - ``dec_uop[130]$_DFF_P_/QN`` (SDFHx1_ASAP7_75t_L)
+     - 4
+     - 72.8
+     - 104 to 136
+     - 9 to 50
+     - enters the ring channel
+     - 3
+   * - ``_013313_``
+     - ``rp_rec[31]$_DFF_P_/QN`` (SDFHx1_ASAP7_75t_L)
+     - 5
+     - 76.0
+     - 140 to 175
+     - 43 to 84
+     - crosses the ring channel
+     - 6
+   * - ``_020812_``
+     - ``_066605_/Y`` (NAND2x1_ASAP7_75t_L)
+     - 6
+     - 83.7
+     - 119 to 166
+     - 74 to 111
+     - enters the ring channel
+     - 6
+   * - ``net15705``
+     - ``place15706/Y`` (BUFx2_ASAP7_75t_L)
+     - 13
+     - 84.9
+     - 153 to 212
+     - 73 to 98
+     - enters the ring channel
+     - 2
+   * - ``g_bank[1].u_bank.ro_load[3]``
+     - ``_094804_/Y`` (INVx1_ASAP7_75t_L)
+     - 1
+     - 111.7
+     - 144 to 207
+     - 54 to 102
+     - enters the ring channel
+     - 1
+   * - ``_024201_``
+     - ``_070662_/Y`` (AOI21x1_ASAP7_75t_L)
+     - 2
+     - 80.6
+     - 94 to 167
+     - 26 to 34
+     - within a bank half
+     - 3
+   * - ``_021874_``
+     - ``_067713_/Y`` (NAND2x1_ASAP7_75t_L)
+     - 4
+     - 76.2
+     - 171 to 244
+     - 41 to 45
+     - enters the ring channel
+     - 2
+   * - ``_010169_``
+     - ``rp_rec[112]$_DFF_P_/QN`` (SDFHx1_ASAP7_75t_L)
+     - 2
+     - 109.1
+     - 209 to 248
+     - 8 to 78
+     - enters the ring channel
+     - 1
+   * - ``g_bank[0].u_bank.bg_data_wd[29]``
+     - ``_085225_/Y`` (NOR2x1_ASAP7_75t_L)
+     - 1
+     - 96.6
+     - 100 to 166
+     - 47 to 78
+     - enters the ring channel
+     - 1
+   * - ``g_bank[1].u_bank.ro_load[1]``
+     - ``_116755_/Y`` (AND3x1_ASAP7_75t_L)
+     - 1
+     - 113.5
+     - 143 to 208
+     - 53 to 102
+     - enters the ring channel
+     - 1
