@@ -17,13 +17,21 @@ if {$mode ni {func shift}} {
 # ----------------------------------------------------------------------------
 # Clocks (ps)
 # ----------------------------------------------------------------------------
+# The ECO revision sets the clk_mon period through MON_PERIOD_PS.
+if {[info exists ::env(MON_PERIOD_PS)]} {
+  set mon_period_ps $::env(MON_PERIOD_PS)
+} else {
+  set mon_period_ps 1219.5
+}
+# Counted in tenths of a ps, so that no float residue rounds an exact 3% up.
+set mon_uncertainty_ps [expr {ceil(round($mon_period_ps * 10) * 3 / 100.0) / 10.0}]
+
 # Period and setup uncertainty, 3% of the period rounded up to 0.1 ps
 if {$mode eq "func"} {
-  set clocks {
-    clk_mon {1219.5  36.6}
-    clk_fab {1000.0  30.0}
-    clk_apb {5000.0 150.0}
-  }
+  set clocks [list \
+    clk_mon [list $mon_period_ps $mon_uncertainty_ps] \
+    clk_fab {1000.0  30.0} \
+    clk_apb {5000.0 150.0}]
 } else {
   set clocks {
     clk_mon {10000.0 300.0}
