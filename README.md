@@ -87,8 +87,9 @@ left to fail; with the row removed, the open classes are these.
   last pair was already read, which costs at most one more squash per refusal.
 - The protocol models check lists of at most 3 records; a 5-record model did not finish within
   its time limit.
-- The ECO revision at 850 MHz: the SDC does not yet take the clk_mon period from a variable, so
-  `make eco` stops at round 0; only a first Vt round exists, tried on the route-4 database.
+- The ECO revision at 850 MHz: `make eco` has not yet run. Only a first Vt round exists, tried on
+  the route-4 database with the period set in a scratch copy of the SDC (setup -51.3 ps to
+  +11.4 ps at 1.1765 ns, 343 cells swapped); the SDC now takes the period from `MON_PERIOD_PS`.
 
 ## Building and testing
 
@@ -107,7 +108,7 @@ flow through global placement with the flow checks, the four-state reset check, 
 | `make cts` | clock trees, port budgets on the tree, setup and hold repair |
 | `make route` | global routing with repair, then detailed routing on M1 to M7 |
 | `make route-repair` | extraction, then clock-leaf sizing, slew, setup and hold repair at all three corners and port buffers on the routed database, and routing of the changed nets with a retry for pins without access point |
-| `make eco` | the 850 MHz ECO revision: rounds `eco/round_N.tcl` on a copy of the base's final database, then fill, GDS and the ECO budget check (stops at round 0 until the SDC takes the period) |
+| `make eco` | the 850 MHz ECO revision: rounds `eco/round_N.tcl` on a copy of the base's final database, then fill, GDS and the ECO budget check (not yet run) |
 | `make final` | fill, final database, DEF, netlists, SPEF and GDS, from the database that `FINAL_START` in `flow/final.mk` names |
 | `make images` | layout pictures of the floorplan, the placement (with register map) and the final database |
 | `make signoff` | the whole `signoff run` (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`), then the scan shift simulation, the four-state reset check and the layout checks (utilisation, SLVT share, supplies, clock skew on the worst setup paths, clock arrival at port registers) |
