@@ -13,11 +13,11 @@ the same outline, pins, power grid and clock tree (Lyddite-RTM specification,
 Section 12). The ports, registers and protocols are specified in the
 Lyddite-RTM interface specification.
 
-Neither revision is signed off. In run 2026-12-23-route-6, the slew at two
-register clock pins and the sustained throughput goal are open in both
-revisions, and every other sign-off check passes. Figures in these notes come
-from run 2026-12-22-route-5, whose clock tree, routing and macros run
-2026-12-23-route-6 keeps, unless stated otherwise.
+Neither revision is signed off. In the sign-off run of release 1.0 (commit
+c9390ae, run 2026-12-23-release-1.0), the slew at two register clock pins and
+the sustained throughput goal are open in both revisions, and every other
+sign-off check passes. Figures in these notes come from that run, unless
+stated otherwise.
 
 
 1. Outline and keep-outs
@@ -188,8 +188,8 @@ per session, by ``make clock-insertion``, which writes one report per corner.
 They include the BUFx2_ASAP7_75t_R driving cell that the block's SDC puts on
 every input, clock pins included (Section 4).
 
-The insertion delays of the base revision, from the final database of run
-2026-12-22-route-5, are listed in the following table.
+The insertion delays of the base revision, from the final database of release
+1.0 (run 2026-12-23-release-1.0), are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -207,15 +207,15 @@ The insertion delays of the base revision, from the final database of run
      - 12,710
      - 361.6
      - 399.4
-     - 447.3
-     - 85.7
+     - 447.4
+     - 85.8
    * - SS
      - ``clk_fab``
      - 578
-     - 318.4
-     - 332.8
-     - 349.3
-     - 30.9
+     - 316.4
+     - 330.8
+     - 347.3
+     - 31.0
    * - SS
      - ``clk_apb``
      - 86
@@ -227,16 +227,16 @@ The insertion delays of the base revision, from the final database of run
      - ``clk_mon``
      - 12,710
      - 263.9
-     - 296.8
+     - 296.7
      - 343.6
-     - 79.6
+     - 79.7
    * - TT
      - ``clk_fab``
      - 578
-     - 234.1
-     - 248.1
-     - 264.1
-     - 30.0
+     - 232.9
+     - 246.9
+     - 262.8
+     - 29.9
    * - TT
      - ``clk_apb``
      - 86
@@ -248,15 +248,15 @@ The insertion delays of the base revision, from the final database of run
      - ``clk_mon``
      - 12,710
      - 203.3
-     - 239.2
+     - 239.1
      - 285.9
      - 82.6
    * - FF
      - ``clk_fab``
      - 578
-     - 189.0
-     - 203.0
-     - 218.9
+     - 188.1
+     - 202.1
+     - 218.0
      - 29.9
    * - FF
      - ``clk_apb``
@@ -266,10 +266,10 @@ The insertion delays of the base revision, from the final database of run
      - 102.5
      - 6.2
 
-The ECO revision keeps the base's clock tree, so its insertion delays are the
-base's. The following table repeats them from run 2026-12-22-route-5 until
-they are measured on the ECO revision's own final database (``make
-clock-insertion`` with ``BUILD_DIR`` set to that revision's build folder).
+The ECO revision keeps the base's clock tree. Its insertion delays, measured
+on its own final database of release 1.0 (``make clock-insertion`` with
+``BUILD_DIR`` set to that revision's build folder), equal the base's to the
+tenth of a picosecond, and are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -287,15 +287,15 @@ clock-insertion`` with ``BUILD_DIR`` set to that revision's build folder).
      - 12,710
      - 361.6
      - 399.4
-     - 447.3
-     - 85.7
+     - 447.4
+     - 85.8
    * - SS
      - ``clk_fab``
      - 578
-     - 318.4
-     - 332.8
-     - 349.3
-     - 30.9
+     - 316.4
+     - 330.8
+     - 347.3
+     - 31.0
    * - SS
      - ``clk_apb``
      - 86
@@ -307,16 +307,16 @@ clock-insertion`` with ``BUILD_DIR`` set to that revision's build folder).
      - ``clk_mon``
      - 12,710
      - 263.9
-     - 296.8
+     - 296.7
      - 343.6
-     - 79.6
+     - 79.7
    * - TT
      - ``clk_fab``
      - 578
-     - 234.1
-     - 248.1
-     - 264.1
-     - 30.0
+     - 232.9
+     - 246.9
+     - 262.8
+     - 29.9
    * - TT
      - ``clk_apb``
      - 86
@@ -328,15 +328,15 @@ clock-insertion`` with ``BUILD_DIR`` set to that revision's build folder).
      - ``clk_mon``
      - 12,710
      - 203.3
-     - 239.2
+     - 239.1
      - 285.9
      - 82.6
    * - FF
      - ``clk_fab``
      - 578
-     - 189.0
-     - 203.0
-     - 218.9
+     - 188.1
+     - 202.1
+     - 218.0
      - 29.9
    * - FF
      - ``clk_apb``
@@ -617,15 +617,17 @@ at the ideal supply. The cells are timed at SS (0.63 V, 100 C), TT (0.70 V,
 
 The static drop limit is 3% of 0.63 V on each rail, 18.9 mV, counted from the
 M9 straps at the slow corner, and the whole of it belongs to the block
-(Lyddite-RTM specification, Section 10). Run 2026-12-22-route-5 gives a static
-drop of 18.25 mV (2.90%), which is 96.6% of the block's budget and leaves
-0.65 mV. The chip's own drop down to the straps adds to it and must be kept
-within the chip's share.
+(Lyddite-RTM specification, Section 10). The base revision of release 1.0
+gives a static drop of 18.26 mV (2.90%), which is 96.6% of the block's budget
+and leaves 0.64 mV; the ECO revision, whose SLVT cells leak and switch
+more, gives 18.84 mV (2.99%), 99.7% of the budget, which leaves 0.07 mV. The chip's own drop down to the straps adds to
+it and must be kept within the chip's share.
 
-The same run gives 89.44 mW on the sustained workload at the slow corner,
+The base revision gives 89.44 mW on the sustained workload at the slow corner,
 about 142 mA at 0.63 V. Of this, 66.15 mW is in the macros and 7.99 mW in the
-clock network. The macro figures rest on the platform's fake SRAM models, and
-the power and the drop are therefore estimates (Section 11).
+clock network. The ECO revision gives 90.75 mW at its 850 MHz clock,
+of which 66.80 mW is in the macros and 8.24 mW in the clock network. The macro figures rest on the platform's fake
+SRAM models, and the power and the drop are therefore estimates (Section 11).
 
 
 8. Ring segment
@@ -736,12 +738,13 @@ output load of Section 4.
 The Liberty views must not be used for hold at the partners of the block's
 outputs, and their input checks need a margin. The model writer gives each
 output one clock-to-output delay, the latest, and it leaves the block's 5% OCV
-derate out of the setup and hold arcs of the inputs. In a trial on the
-clock-tree database with estimated parasitics, the slow model's output hold
-slack exceeded the block's by up to 181 ps (``l2_req_valid``, ``trp_empty``
-and ``trc_ready``, whose earliest and latest paths start at different
-registers), and its input setup and hold slack by up to 33 ps and 25 ps.
-Output setup agreed within 0.05 ps. ``make views-compare`` compares each model
+derate out of the setup and hold arcs of the inputs. On the final databases
+of release 1.0, the slow model's output hold slack exceeded the block's by up
+to 194.4 ps in the base revision (``trp_empty``; 178.5 ps in the ECO
+revision), the typical and fast models' by up to 137.1 ps and 110.6 ps
+(``l2_req_valid``), outputs whose earliest and latest paths start at
+different registers, and the slow model's input setup and hold slack by up to
+32.9 ps and 27.1 ps. Output setup agreed within 0.05 ps. ``make views-compare`` compares each model
 with the block's own timing at every port and fails on any difference over
 1 ps. Until it passes, the chip should take hold at the outputs and the input
 checks from the constraint views and the block's netlist and SPEF.
@@ -775,23 +778,18 @@ database must therefore exist before its views are made.
 ===============
 
 The following items were not checked, or were checked only in part, as of
-run 2026-12-23-route-6:
+release 1.0 (run 2026-12-23-release-1.0):
 
-* The ECO revision was built and timed in run 2026-12-23-route-6 (one round
-  of 164 threshold-voltage swaps, +5.1 ps at the slow corner at 1.1765 ns in
-  the flow's timing), and its ``signoff run`` passed slack, the frozen checks
-  and every layout check. Its sign-off figures were not recorded, and its
-  insertion delays in Section 3.1 are the base's.
-* No run record shows the hand-off views built from a final database. The
-  Liberty views were compared with the block's own timing only in a trial on
-  the clock-tree database, and they failed that comparison (Section 10).
+* The Liberty views fail ``make views-compare`` on output hold and on the
+  input checks (Section 10); they were not corrected, and no other model
+  writer was tried.
 * The 20 SRAM macros are the platform's fake models, with an abstract LEF, a
   typical-only Liberty view and no layout. Their timing, with its 10% derate,
   their power and the IR drop that rests on it are estimates, and DRC and LVS
   take the macros as black boxes with their LEF pins.
 * The kit has no LVS deck. The sign-off LVS traced the GDS's metal and vias to
   the cells' pins and extracted no device, and the flow has no LVS of its own.
-* DRC ran on 73 of the die's 364 windows, and 49,442 markers in 16 rules that
+* DRC ran on 73 of the die's 364 windows, and 49,430 markers in 16 rules that
   stock blocks break too were not judged. There is no antenna check, since the
   kit has no antenna rules.
 * The parasitics are the same at every corner, since the kit has one

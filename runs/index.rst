@@ -115,3 +115,23 @@ and a whole ``signoff run`` (its whole run A).
      - 0 at global routing (as route-5)
      - 0 (router)
      - as route-5 before the repair
+   * - 2026-12-23-release-1.0
+     - c9390ae (release 1.0; RTL 7bcf36f, flow stages as 5638f6c), continuing route-8's build
+     - repair on the routed database in two passes, final databases and GDS of both revisions,
+       clean-checkout ``make signoff`` of both revisions recorded in ``runs/signoff.csv``
+       (SIGNOFF OPEN: clocks and goals), hand-off views of both revisions
+     - +10.7 (sign-off, func SS); +5.1 for the ECO revision at 1.1765 ns (sign-off)
+     - 0
+     - +2.5 ps at FF (sign-off); no miss at any corner
+     - 0 at both routings (as route-8)
+     - 0 (router and deck)
+     - 63.3% (86,106 placed cells, 498 hold buffers)
+   * - 2026-12-23-eco
+     - c9390ae (release 1.0), on the base's final database of the release build
+     - ECO round 1 at 1.1765 ns: 164 SLVT swaps, no cell moved, no wire changed
+     - -31.0 before round 1, +5.1 after (flow, SS)
+     - -0.30 before round 1, 0 after
+     - +2.5 ps at FF before and after (flow)
+     - no routing changed
+     - no routing changed
+     - 63.3%; 164 of 85,814 instances changed (0.19%), SLVT 0.25%

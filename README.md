@@ -13,23 +13,24 @@ Two revisions are delivered from one RTL: the base revision with `clk_mon` at 82
 ECO revision at 850 MHz, made from the base's routed database by timing ECO rounds that only
 swap, resize, add or move cells.
 
-![rtm routed, run 2026-12-22-route-5](runs/2026-12-22-route-5.png)
+![rtm routed, release 1.0](runs/2026-12-23-release-1.0.png)
 
-The routed base revision of run 2026-12-22-route-5 (RTL 7bcf36f, flow d7c143d), with fill: the
-four cache banks in the corners, the trace FIFO macros at the south centre and the ring channel
-at mid-height. Run 2026-12-23-route-6 differs from it only by the hold buffers of the repair on
-the routed database.
+The routed base revision of release 1.0 (commit c9390ae, run 2026-12-23-release-1.0), with fill:
+the four cache banks in the corners, the trace FIFO macros at the south centre and the ring
+channel at mid-height. The ECO revision has the same layout with 164 cells in their SLVT
+flavour.
 
 The Lyddite-RTM specification, its interface specification, the design review and the
 integration notes are in `doc/`. Run records are in `runs/`, the ECO rounds in `eco/`.
 
 ## Release 1.0
 
-Release 1.0 has not yet been made. It is to be the commit whose `make signoff` from a clean
-checkout gives this README's figures, recorded in `runs/signoff.csv` and a run record. Until
-then the figures below come from run 2026-12-23-route-6, the latest run through sign-off of
-both revisions, whose sign-off figures were not recorded in `runs/signoff.csv`. Neither
-revision is signed off. Only SIGNOFF PASS of the `signoff` command signs the design off.
+Release 1.0 is commit c9390ae. Its `make signoff` from a clean checkout, run
+2026-12-23-release-1.0 (`runs/2026-12-23-release-1.0.rst`), gives the figures of this README for
+both revisions and is recorded in `runs/signoff.csv`. The `signoff` command gives SIGNOFF OPEN for
+both revisions, with the register clock-pin slew and the throughput goal open, so neither
+revision is signed off. Only SIGNOFF PASS of the `signoff` command signs the design off. Every
+other sign-off check and every project check that `make signoff` runs passes.
 
 ## RTL freeze
 
@@ -44,34 +45,33 @@ is fixed at the frozen netlist's figures at 52% utilisation: a core of 266.544 x
 ## Targets and results
 
 Targets stand in the specification and in `signoff/rtm.limits.toml` (base) and
-`signoff/rtm_850.limits.toml` (ECO revision). Figures come from run 2026-12-23-route-6 (RTL
-7bcf36f, flow d5a2c4a), the whole `signoff run` of both revisions and the project's own checks,
-unless the last column names another run. The flow of the present commit differs from that run
-only in the clock-leaf split of the repair, which stays off (`CLOCK_SPLIT`), and in run
-bookkeeping. Where the ECO revision's sign-off figure was not recorded, the table says so.
+`signoff/rtm_850.limits.toml` (ECO revision). Figures come from run 2026-12-23-release-1.0, the
+`make signoff` of release 1.0 (commit c9390ae: RTL 7bcf36f, the flow's stages as at 5638f6c),
+with the whole `signoff run` of both revisions and the project's own checks, unless the last
+column names another run.
 
 | Target | Required | Base, 820 MHz | ECO revision, 850 MHz | Source |
 |---|---|---|---|---|
-| clk_mon setup, func mode | 1.2195 ns (base), 1.1765 ns (ECO) | +10.7 ps SS, +174.0 ps TT, +266.3 ps FF, TNS 0 | passes at sign-off (figure not recorded); +5.1 ps at SS in the flow's timing | run 2026-12-23-route-6 |
-| Hold, every corner and mode | no violation | +16.3 ps SS, +10.5 ps TT, +2.5 ps FF | passes at sign-off (figure not recorded); +2.5 ps at FF in the flow's timing | run 2026-12-23-route-6 |
-| Shift mode setup | 100 MHz | +4.14 ns at SS | passes | run 2026-12-23-route-6 |
-| clk_fab, clk_apb setup | 1.0 GHz, 200 MHz | no miss | no miss | run 2026-12-23-route-6 |
-| Slew, capacitance, port buffers | Liberty and SDC limits | no miss | no miss | run 2026-12-23-route-6 |
-| Clock slew at register pins | 60 ps at TT | 2 of 13,350 pins over, worst 63.42 ps (open) | the same pins, tree frozen (open) | run 2026-12-23-route-6 |
-| Clock tree | | skew 85.8 ps, insertion delay 399.4 ps at SS, port skew 30.3 ps | frozen: the base's tree | run 2026-12-23-route-6 |
-| Global-route overflow | none | 0 at both routings | no routing changed | run 2026-12-22-route-5 (same stages) |
-| Detailed routing | no violation | 0 after 19 iterations; the repair's routing 0 after a DRT-1231 retry | no routing changed | run 2026-12-23-route-6 |
-| DRC, LVS, antenna | clean | DRC 0, LVS passes, antenna not applicable (the kit has no antenna rules) | pass | run 2026-12-23-route-6 |
-| Static IR drop | 3% per rail at SS | 18.26 mV, 2.90% | passes (figure not recorded) | run 2026-12-23-route-6 |
-| Power | on the workload, at SS | 89.44 mW | 90.75 mW | run 2026-12-23-route-6 |
-| Cells | about 48,000 (ceiling 96,000) | 68,219 synthesized, `MQ_ENTRIES` 4; 86,106 placed | 164 of 85,814 instances changed (0.19%, limit 4%) | run 2026-12-23-route-6 |
-| Utilisation, outline | 70% at most; die at most 33,650 um2 | 63.3% routed; die 33,641 um2 | 63.3%; same outline | run 2026-12-23-route-6 |
-| SLVT share | at most 32% | 0.06% (48 cells) | 0.25% (212 cells) | run 2026-12-23-route-6 |
-| Scan | 16 chains by domain | 14 x 906 flops on clk_mon, 576 on clk_fab, 84 on clk_apb; the shift simulation of the final netlist passes on all 16 | the same chains | run 2026-12-23-route-6 |
-| Record accepted to trap, hit | at most 9 cycles | 9 | 9 (same RTL) | bench, RTL 7bcf36f |
-| Sustained workload | at least 1,600 records per 1,000 cycles | 1,515 over 31,200 records and 215 misses (open) | 1,515 (same RTL, open) | bench, RTL 7bcf36f |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | same RTL | RTL 7bcf36f |
-| Coverage | 90% lines and branches | 99.9% lines, 99.8% branches | same RTL | RTL 7bcf36f |
+| clk_mon setup, func mode | 1.2195 ns (base), 1.1765 ns (ECO) | +10.7 ps SS, +174.0 ps TT, +266.3 ps FF, TNS 0 | +5.1 ps SS, +187.8 ps TT, +265.3 ps FF, TNS 0 | release 1.0 |
+| Hold, every corner and mode | no violation | +16.3 ps SS, +10.5 ps TT, +2.5 ps FF | +16.3 ps SS, +10.5 ps TT, +2.5 ps FF | release 1.0 |
+| Shift mode setup | 100 MHz | +4.14 ns SS, +4.30 ns TT, +4.39 ns FF | +4.20 ns SS, +4.33 ns TT, +4.41 ns FF | release 1.0 |
+| clk_fab, clk_apb setup | 1.0 GHz, 200 MHz | no miss | no miss | release 1.0 |
+| Slew, capacitance, port buffers | Liberty and SDC limits | no miss | no miss | release 1.0 |
+| Clock slew at register pins | 60 ps at TT | 2 of 13,350 pins over, worst 63.42 ps (open) | the same 2 pins, 63.42 ps, tree frozen (open) | release 1.0 |
+| Clock tree | | skew 85.8 ps, insertion delay 399.4 ps at SS, port skew 30.3 ps | frozen: the base's tree, the same figures | release 1.0 |
+| Global-route overflow | none | 0 at both routings | no routing changed | runs 2026-12-23-route-8 and release 1.0 |
+| Detailed routing | no violation | 0 after 19 iterations; the repair's routing 0 after a DRT-1231 retry | no routing changed | runs 2026-12-23-route-8 and release 1.0 |
+| DRC, LVS, antenna | clean | DRC 0, LVS passes, antenna not applicable (the kit has no antenna rules) | DRC 0, LVS passes; frozen logic, pins, outline and clock tree: 0 changes | release 1.0 |
+| Static IR drop | 3% per rail at SS | 18.26 mV, 2.90% | 18.84 mV, 2.99% | release 1.0 |
+| Power | on the workload, at SS | 89.44 mW | 90.75 mW | release 1.0 |
+| Cells | about 48,000 (ceiling 96,000) | 68,219 synthesized, `MQ_ENTRIES` 4; 86,106 placed | 164 of 85,814 instances changed (0.19%, limit 4%) | release 1.0 |
+| Utilisation, outline | 70% at most; die at most 33,650 um2 | 63.3% routed; die 33,641 um2 | 63.3%; same outline | release 1.0 |
+| SLVT share | at most 32% | 0.06% (48 cells) | 0.25% (212 cells) | release 1.0 |
+| Scan | 16 chains by domain | 14 x 906 flops on clk_mon, 576 on clk_fab, 84 on clk_apb; the shift simulation of the final netlist passes on all 16 | the same chains; the shift simulation of its final netlist passes on all 16 | release 1.0 |
+| Record accepted to trap, hit | at most 9 cycles | 9 | 9 (same RTL) | release 1.0 (bench) |
+| Sustained workload | at least 1,600 records per 1,000 cycles | 1,515 over 31,200 records and 215 misses (open) | 1,515 (same RTL, open) | release 1.0 (bench) |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | same RTL | release 1.0 |
+| Coverage | 90% lines and branches | 99.9% lines, 99.8% branches | same RTL | release 1.0 |
 
 ## Status
 
@@ -79,18 +79,18 @@ Closed: the specification and interface, the plan review table and the review of
 pool, the two Murphi models at the pool's rules (`make model`), the RTL with `MQ_ENTRIES` = 4,
 the testbench with its reference model (all runs passing), mutants (none survive) and coverage
 above their bars, the four-state reset check, the constraints for both modes, scan stitching
-with its shift simulation on the base's final netlist, the clock trees, routing without
-overflow or violation, the repair on the routed database in two passes, and the final database
-and GDS of the base (run 2026-12-23-route-6). In that run's `signoff run` of the base, setup
-and hold at every corner and mode, slew, capacitance, port buffers, equivalence, gate-level
-simulation, structure, crossings, placement, macros, grid, routing, power, IR drop, DRC, LVS,
-corners, parasitics, the constraint checks and coverage pass, and so do the project's own
-checks. The ECO revision's round 1 meets 1.1765 ns within its budgets, and its `signoff run`
-in the same run passed slack, frozen and every layout check.
-
-Not yet done: release 1.0, whose clean-checkout `make signoff` of both revisions is to be
-recorded in `runs/signoff.csv`, and the hand-off views of both revisions (`make views`), whose
-targets exist but which have not been built from a final database in a recorded run.
+with its shift simulation on both revisions' final netlists, the clock trees, routing without
+overflow or violation, the repair on the routed database in two passes, the final database and
+GDS of the base, the ECO round that meets 1.1765 ns within its budgets, and the hand-off views
+of both revisions built from their final databases (`make views`). In the `signoff run` of
+release 1.0 (run 2026-12-23-release-1.0), setup and hold at every corner and mode, slew,
+capacitance, port buffers, equivalence, gate-level simulation, structure, crossings, placement,
+macros, grid, routing, power, IR drop, DRC, LVS, corners, parasitics, the constraint checks and
+coverage pass for the base, and the same checks and the frozen
+checks (logic, pins, outline and clock tree: 0 changes) pass for the ECO revision. The project's
+own checks that `make signoff` runs pass on both revisions: the scan shift simulations, the
+four-state reset check, utilisation, SLVT share, supplies, the clock arrival at port registers
+and the ECO budget.
 
 Open, each listed in `signoff/pending` with its figure, cause and attempts. Neither revision is
 signed off.
@@ -122,14 +122,20 @@ Known weaknesses, not caught by a check:
   obstruction; a chip router must reach the pins from their edge.
 - The Liberty views list VDD and VSS as plain pins, without supply attributes.
 - The Liberty views give each output only its latest clock-to-output delay and leave the OCV
-  derate out of the input checks. In a trial on the clock-tree database they were optimistic by
-  up to 181 ps for hold at the outputs and 33 ps for setup at the inputs at SS, and `make
-  views-compare`, which compares each model with the block's own timing, fails on them
-  (`runs/2026-12-23-view-compare.rst`). The chip must not take output hold from them.
+  derate out of the input checks. On the final databases of release 1.0, `make views-compare`,
+  which compares each model with the block's own timing at every port, fails on them: output
+  hold is optimistic by up to 194.4 ps at SS in the base (`trp_empty`; 178.5 ps in the ECO
+  revision) and 110.6 ps at FF (`l2_req_valid`), and input setup and hold by up to 32.9 ps and
+  27.1 ps at SS, while output setup agrees within 0.05 ps (`runs/2026-12-23-release-1.0.rst`).
+  The chip must not take output hold from them.
 - `flow/checks/utilization.tcl` counts empty sites by area, so holes matched by overlapping
   cells pass it. The final stage's `check_placement` stops such a database
   (`runs/2026-12-23-checks.rst`).
 - `flow/path_skew.tcl` reports the skew on the worst setup paths against no limit.
+- The ECO revision's static IR drop, 18.84 mV (2.99%), passes its 3% limit by 0.07 mV; a later
+  round that adds SLVT cells near the worst point can cross it.
+- The port-clock check's timing sessions report 681 drivers without annotated parasitics when
+  they read the final SPEF; which nets these are was not examined in the release run.
 
 ## The 850 MHz ECO revision
 
@@ -145,14 +151,16 @@ and the SLVT share (`make eco-budget`, run by `make signoff`).
 | 0 | the base's final database | -31.0 ps | -298.9 ps (20 endpoints) | +2.5 ps | 0 | 0 | 0.06% |
 | 1 (`eco/round_1.tcl`) | SLVT swaps on the failing setup paths, no wire changed | +5.1 ps | 0 | +2.5 ps | 164 | 0.19% | 0.25% |
 
-The figures of the table come from run 2026-12-23-route-6 and are the flow's, at SS with the
+The figures of the table come from run 2026-12-23-eco (the ECO rounds of release 1.0,
+`runs/2026-12-23-eco.rst`) and are the flow's, at SS with the
 routed SPEF (hold at FF). The sign-off figures are those of the targets table.
 
 ## Hand-off views
 
 `make views` builds the views of both revisions, one after the other (`make views-base`,
 `make views-eco`), into `build/rtm/views` and `build/rtm_850/views`. They are generated and not
-committed.
+committed. Both were built from the final databases of release 1.0 (run
+2026-12-23-release-1.0).
 
 | File | What it is |
 |---|---|
