@@ -110,7 +110,13 @@ The scan shift simulation ran each of the 16 chains (14 of 906 flops on ``clk_mo
 ``clk_fab``, 84 on ``clk_apb``) with 0 errors. The port-clock check ran in both modes at SS and
 FF; in func mode at SS the worst port register is 30.3 ps off its clock's mean
 (``u_mq.rsp_data[169]``, bar 61.0 ps). Each of its timing sessions printed ``Found 681
-unannotated drivers.`` on reading the final SPEF; which nets these are was not examined. The skew on the worst setup paths is reported against no
+unannotated drivers.`` on reading the final SPEF. A session of the same script on the base's
+final database at SS with ``report_parasitic_annotation -report_unannotated``, run after the
+release run, lists them: 586 are the outputs of the clock tree's dummy load cells
+(``clkload*/Y``), 53 are input ports that nothing reads (50 ``trc_rec0``/``trc_rec1`` bits,
+``apb_paddr[0]``, ``apb_paddr[1]`` and ``apb_penable``, the 53 unread inputs that the structure
+check lists), and 42 are unused ``rdata_out`` bits of the trace FIFO macros. None of them drives
+a load, so none has a wire to annotate. The skew on the worst setup paths is reported against no
 limit (a listed weakness).
 
 

@@ -134,8 +134,6 @@ Known weaknesses, not caught by a check:
 - `flow/path_skew.tcl` reports the skew on the worst setup paths against no limit.
 - The ECO revision's static IR drop, 18.84 mV (2.99%), passes its 3% limit by 0.07 mV; a later
   round that adds SLVT cells near the worst point can cross it.
-- The port-clock check's timing sessions report 681 drivers without annotated parasitics when
-  they read the final SPEF; which nets these are was not examined in the release run.
 
 ## The 850 MHz ECO revision
 
