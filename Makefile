@@ -32,7 +32,8 @@ export FLOW_DIR BUILD_DIR RTL_FILES SDC_FILE MQ_ENTRIES PLATFORM_DIR TECH_LEF CE
        BANK_COLUMN TAG_CHANNEL MACRO_HALO RING_CHANNEL_MIN THREADS TAP_CELL TAP_DISTANCE \
        PLACE_DENSITY MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER SCAN_CHAINS CTS_START CTS_ROOT_BUFFER \
        CTS_BUFFERS CTS_MAX_FANOUT CTS_LEAF_SPREAD_UM CTS_LEAF_MOVE_UM CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE SETUP_MARGIN_PS \
-       HOLD_MARGIN_PS ROUTE_THREADS CLOCK_SLEW_PS CLOCK_SPLIT_BUFFER CLOCK_SPLIT
+       HOLD_MARGIN_PS ROUTE_THREADS CLOCK_SLEW_PS CLOCK_SPLIT_BUFFER CLOCK_SPLIT \
+       MACRO_PIN_WINDOW_UM MACRO_PIN_PULL_UM MACRO_PIN_SEARCH_UM
 
 # ----------------------------------------------------------------------------
 # Content keys: a stage reruns when the text of its inputs or settings changes
@@ -166,13 +167,13 @@ route-repair: $(BUILD_DIR)/5_4_hold.odb
 $(BUILD_DIR)/5_3_repair.odb: $(BUILD_DIR)/route_repair.key
 	$(call run,5_3_extract,env EXTRACT_DB=$(BUILD_DIR)/5_route.odb EXTRACT_SPEF=$(BUILD_DIR)/5_route.spef \
 	  $(OPENROAD) $(FLOW_DIR)/extract.tcl)
-	$(call run,5_3_repair,env REPAIR_PASS=full REPAIR_START=5_route REPAIR_OUT=5_3_repair \
+	$(call run,5_3_repair,env REPAIR_PASS=full REPAIR_START=5_route REPAIR_START_DRC=5_2_route_drc REPAIR_OUT=5_3_repair \
 	  $(ROUTE_OPENROAD) $(FLOW_DIR)/route_repair.tcl)
 
 $(BUILD_DIR)/5_4_hold.odb: $(BUILD_DIR)/hold_repair.key
 	$(call run,5_4_extract,env EXTRACT_DB=$(BUILD_DIR)/5_3_repair.odb EXTRACT_SPEF=$(BUILD_DIR)/5_3_repair.spef \
 	  $(OPENROAD) $(FLOW_DIR)/extract.tcl)
-	$(call run,5_4_hold,env REPAIR_PASS=hold REPAIR_START=5_3_repair REPAIR_OUT=5_4_hold \
+	$(call run,5_4_hold,env REPAIR_PASS=hold REPAIR_START=5_3_repair REPAIR_START_DRC=5_3_repair_drc REPAIR_OUT=5_4_hold \
 	  $(ROUTE_OPENROAD) $(FLOW_DIR)/route_repair.tcl)
 
 # ----------------------------------------------------------------------------

@@ -10,3 +10,11 @@ CLOCK_SPLIT_BUFFER = BUFx4_ASAP7_75t_L
 # slow corner, but the 23 hold buffers that the hold pass then needed on the split pins left
 # 11 shorts in the crowded ring channel that three routing attempts did not remove.
 CLOCK_SPLIT        = 0
+
+# A standard cell on a net named in a router violation within this distance of the net's
+# macro pin is moved out in front of that pin (route_repair.tcl, pull_macro_loads) ...
+MACRO_PIN_WINDOW_UM = 0.5
+# ... to the free site nearest to this distance from the macro's edge (halo 1.08 um)
+MACRO_PIN_PULL_UM   = 1.5
+# Rows and sites searched for a free site round that point
+MACRO_PIN_SEARCH_UM = 6.0
