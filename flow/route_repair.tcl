@@ -4,9 +4,9 @@
 
 # Two passes use this script. The first (REPAIR_PASS full) starts from detailed routing and
 # repairs slew, setup and hold. The second (REPAIR_PASS hold) starts from the first pass's
-# routed result with its own extracted parasitics and repairs hold only, since the nets that
-# the first pass routed again come out of the detailed router longer or shorter than the
-# estimate on which it repaired them.
+# routed result with its own extracted parasitics and repairs hold, and setup where those
+# parasitics show a miss, since the nets that the first pass routed again come out of the
+# detailed router longer or shorter than the estimate on which it repaired them.
 source $::env(FLOW_DIR)/load.tcl
 set start_stage $::env(REPAIR_START)
 set out_stage   $::env(REPAIR_OUT)
@@ -314,8 +314,17 @@ puts "Loads moved out in front of macro pins: [llength $pulled]"
 # ----------------------------------------------------------------------------
 # Slew, setup and hold
 # ----------------------------------------------------------------------------
+# The second pass repairs setup only where the extracted parasitics show a miss at some
+# corner. In the repair of run route-9's routed database (run 2026-12-24-release-1.1) the
+# first pass left a wire buffer (BUFx2) near the start of a 121 um connection to bank 1's
+# write data, whose route came out at 223 um, and clk_mon read -39.1 ps at SS on the first
+# pass's own parasitics against +12.8 ps on its estimate.
+set worst_setup [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]
+puts [format "Worst setup slack over the corners: %.1f ps" $worst_setup]
 if {$pass eq "full"} {
   repair_design
+}
+if {$pass eq "full" || $worst_setup < 0.0} {
   repair_timing -setup -repair_tns 100 -max_passes 10 -setup_margin $::env(SETUP_MARGIN_PS)
 }
 
