@@ -13,7 +13,7 @@ ECO_PERIOD_PS = 1176.5
 ECO_ROUNDS      := $(shell ls $(ROOT)/eco 2>/dev/null | sed -n 's/^round_\([0-9][0-9]*\)\.tcl$$/\1/p' | sort -n)
 ECO_FINAL_START  = eco_round_$(or $(lastword $(ECO_ROUNDS)),0)
 # The Makefile sets SDC_FILE after its includes, later than these rules are read.
-ECO_INPUTS       = $(ECO_SCRIPTS)/apply_round.tcl $(ECO_SCRIPTS)/report_timing.tcl \
+ECO_INPUTS       = $(ECO_SCRIPTS)/apply_round.tcl $(ECO_SCRIPTS)/slvt_swaps.tcl $(ECO_SCRIPTS)/report_timing.tcl \
                    $(ECO_SCRIPTS)/timing_summary.tcl $(or $(SDC_FILE),$(FLOW_DIR)/rtm.sdc) $(FLOW_DIR)/eco.mk
 
 # The period goes to the ECO's own commands only. Exported with the rest, it would move the
