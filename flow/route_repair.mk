@@ -18,3 +18,7 @@ MACRO_PIN_WINDOW_UM = 0.5
 MACRO_PIN_PULL_UM   = 1.5
 # Rows and sites searched for a free site round that point
 MACRO_PIN_SEARCH_UM = 6.0
+
+# Margin in percent on the slew and capacitance limits for the second pass's repair, where its
+# extracted parasitics show a miss
+ROUTE_SLEW_MARGIN   = 20

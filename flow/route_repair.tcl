@@ -319,10 +319,22 @@ puts "Loads moved out in front of macro pins: [llength $pulled]"
 # first pass left a wire buffer (BUFx2) near the start of a 121 um connection to bank 1's
 # write data, whose route came out at 223 um, and clk_mon read -39.1 ps at SS on the first
 # pass's own parasitics against +12.8 ps on its estimate.
+#
+# The same first pass left 12 pins over the 320 ps slew limit at SS (up to 675 ps), on nets
+# that its own wire buffers (BUFx2) drive and that the router then drew longer than the
+# estimate; no stage after the first pass repaired slew, and sign-off's electrical check
+# failed on them. The second pass therefore repairs slew and capacitance where its
+# extracted parasitics show a miss, with a margin of ROUTE_SLEW_MARGIN percent, since the
+# nets that it changes are routed again on an estimate.
 set worst_setup [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]
 puts [format "Worst setup slack over the corners: %.1f ps" $worst_setup]
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses  [sta::max_capacitance_violation_count]
+puts "Slew misses: $slew_misses, capacitance misses: $cap_misses"
 if {$pass eq "full"} {
   repair_design
+} elseif {$slew_misses > 0 || $cap_misses > 0} {
+  repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
 }
 if {$pass eq "full" || $worst_setup < 0.0} {
   repair_timing -setup -repair_tns 100 -max_passes 10 -setup_margin $::env(SETUP_MARGIN_PS)
