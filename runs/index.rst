@@ -147,3 +147,15 @@ and a whole ``signoff run`` (its whole run A).
      - 0 at both routings
      - 2 (router) after detailed routing, 1 in the repair's routing
      - 64% after global routing (20,321 um2 of cells)
+   * - 2026-12-24-release-1.1
+     - 8c89952 and 5ce182b (flow), on route-9's routed database
+     - repair with loads moved in front of macro pins (0 violations) and setup in the second
+       pass; final databases of both revisions; ``make signoff`` at 8c89952 failed the base's
+       electrical check (12 pins over the slew limit); the second pass's slew repair of 5ce182b
+       left 346 router violations and was stopped (no database)
+     - +13.1 (sign-off, func SS, at 8c89952); ECO revision +9.5 at 1.1765 ns (flow, round 2)
+     - 0
+     - +5.0 ps at FF (sign-off, at 8c89952)
+     - 0 at both routings (as route-9)
+     - 0 (router and deck) at 8c89952; 346 (router) in the stopped second pass
+     - 63.8% (87,129 placed cells)

@@ -13,15 +13,16 @@ Two revisions are delivered from one RTL: the base revision with `clk_mon` at 82
 ECO revision at 850 MHz, made from the base's routed database by timing ECO rounds that only
 swap, resize, add or move cells.
 
-![rtm routed, cells by unit](runs/2026-12-23-route-9-units.png)
+![rtm routed, cells by unit](runs/2026-12-24-release-1.1-units.png)
 
-The routed base revision of run 2026-12-23-route-9 (commit 9000c37, before the repair on the
-routed database), without fill: each cell in the colour of its unit (banks blue, crossbar
+The routed and repaired base revision of run 2026-12-24-release-1.1 (the final database at
+commit 8c89952), without fill: each cell in the colour of its unit (banks blue, crossbar
 cyan, decode green, ingress and FIFO olive, execute red, trap orange, miss queue purple,
 configuration brown, ring pink, buffers and unnamed logic grey), the macros and the die
 outlined. The four cache banks stand in the corners with their tag macros inside, the trace
-FIFO macros at the south centre and the ring channel at mid-height. The picture of release
-1.0's routed base with fill is `runs/2026-12-23-release-1.0.png`.
+FIFO macros at the south centre and the ring channel at mid-height. The same database with
+fill is `runs/2026-12-24-release-1.1.png`, and release 1.0's routed base with fill is
+`runs/2026-12-23-release-1.0.png`.
 
 The Lyddite-RTM specification, its interface specification, the design review and the
 integration notes are in `doc/`. Run records are in `runs/`, the ECO rounds in `eco/`.
@@ -37,25 +38,34 @@ other sign-off check and every project check that `make signoff` runs passes.
 
 ## Since release 1.0
 
-Main carries changes that no `make signoff` has judged yet. The figures of the targets table
-stay those of release 1.0.
+Main carries changes that no complete `make signoff` has judged yet. The figures of the
+targets table stay those of release 1.0.
 
 - Clock tree: every leaf driver is moved among its sinks, and leaves wider than 20 um are split
-  between copies of their driver on the same input net (`flow/clock_leaves.tcl`). In run
-  2026-12-23-route-9 the slowest register clock pin at TT fell from 54.97 ps to 26.93 ps at the
-  tree stage, and was 25.74 ps on the routed database's SPEF (the flow's figures).
-- Power grid: the M5 straps stand at 2.7 um instead of 5.4 um. The flow's own analysis put
-  most of the drop in the cell rails between via stacks, and lowered its worst drop on the
-  clock-tree database from 12.3 mV to 8.7 mV.
+  between copies of their driver on the same input net (`flow/clock_leaves.tcl`). Sign-off's
+  clocks check of the base passes on it: the slowest register clock pin is 23.5 ps at TT
+  against 60 ps (run 2026-12-24-release-1.1, Section 2), so `signoff/pending` no longer lists
+  the clock-pin slew.
+- Power grid: the M5 straps stand at 2.7 um instead of 5.4 um. Sign-off's static drop of the
+  base fell from 18.26 mV (2.90%) to 11.87 mV (1.88%) (same run).
+- Repair on the routed database: a load under a macro whose net a router violation names at
+  the macro's pin moves to the free site in front of the pin (this cleared the end-of-line
+  keep-out that stopped run 2026-12-23-route-9); the second pass repairs setup, and slew and
+  capacitance with a 20% margin, where its own extracted parasitics show a miss.
+- ECO: the SLVT round takes a target slack; round 2 brings every path at SS to 5 ps.
 - Hand-off views: a max and a min Liberty view per corner with supply pins, the block's
-  derates in the input checks, pin channels in the abstract and `make views-pin-access`,
-  checked on a stand-in for the final databases (run 2026-12-23-hand-off-views).
-- The repair's routing retries remove the wires of the nets near a violation too.
+  derates in the input checks, pin channels in the abstract and `make views-pin-access`
+  (run 2026-12-23-hand-off-views).
 
-Run 2026-12-23-route-9 built these from an empty folder and was stopped in the repair's
-routing, which kept one end-of-line keep-out on M4 between a route and an unused read-data pin
-of a FIFO macro through four attempts (`runs/2026-12-23-route-9.rst`). It reached no final
-database, so release 1.1 has not been built.
+The first `make signoff` on these databases (at commit 8c89952, before the second pass repaired
+slew) failed the base's electrical check, with 12 pins over the 320 ps slew limit at SS (up to
+675 ps) on nets that the first pass had buffered on its estimate; every other check of the base
+passed, and the throughput goal stayed open (`runs/2026-12-24-release-1.1.rst`). The second
+pass's slew repair (5ce182b) was then tried on the same databases: with its 20% margin it
+buffered 113 nets, and the routing of its 256 changed nets stood at 346 violations (170 of
+them shorts, 94 with VDD or VSS) through two attempts of 24 iterations, so that run was
+stopped without a database. Main's flow therefore does not reach a final database at present,
+and release 1.1 has not been made.
 
 ## RTL freeze
 
@@ -120,15 +130,14 @@ and the ECO budget.
 Open, each listed in `signoff/pending` with its figure, cause and attempts. Neither revision is
 signed off.
 
-- Clock-pin slew: 2 of 13,350 register clock pins over 60 ps at TT (63.42 ps), the two far sinks
-  of one bank 3 store-path leaf whose BUFx24 driver switches in 20 ps; the wire of the longest
-  branch sets the slew. Three fixes were tried: a leaf fanout limit of 8 in the tree (39 pins to
-  4), no resizing of leaf drivers after routing (4 to 2), and a buffer of their own for the far
-  pins (0 pins, but its hold buffers left 11 router shorts in the ring channel, run
-  2026-12-23-route-7; kept in the flow behind `CLOCK_SPLIT`, off). The ECO revision keeps the
-  base's tree frozen, so it has the same pins. A fourth fix, leaf drivers among their sinks, is on
-  main and gave 25.74 ps at most in the flow's timing of run 2026-12-23-route-9, which reached no
-  final database, so sign-off has not judged it.
+- Clock-pin slew, in release 1.0: 2 of 13,350 register clock pins over 60 ps at TT (63.42 ps),
+  the two far sinks of one bank 3 store-path leaf whose BUFx24 driver switches in 20 ps. Three
+  fixes missed it (a leaf fanout limit of 8, no resizing of leaf drivers after routing, and a
+  buffer of their own for the far pins, whose hold buffers left router shorts in run
+  2026-12-23-route-7; kept in the flow behind `CLOCK_SPLIT`, off). The fourth, leaf drivers
+  among their sinks, is on main: sign-off's clocks check of the base passes on it, with the
+  slowest register clock pin at 23.5 ps at TT (run 2026-12-24-release-1.1, Section 2). It is
+  closed by a release only once a whole `make signoff` has passed it.
 - The sustained workload gives 1,515 records per 1,000 cycles against 1,600, in both revisions
   (one RTL). Five attempts missed the goal. The fifth (parked stores, joins to a woken entry
   until its last bubble, the replay hold released at the last bubble) gave 1,613 at seed 1 but
@@ -164,9 +173,9 @@ Known weaknesses, not caught by a check:
   cells pass it. The final stage's `check_placement` stops such a database
   (`runs/2026-12-23-checks.rst`).
 - `flow/path_skew.tcl` reports the skew on the worst setup paths against no limit.
-- The ECO revision's static IR drop, 18.84 mV (2.99%), passes its 3% limit by 0.07 mV; a later
-  round that adds SLVT cells near the worst point can cross it. The denser M5 straps on main are meant to give room;
-  sign-off has not measured them.
+- In release 1.0 the ECO revision's static IR drop, 18.84 mV (2.99%), passed its 3% limit by
+  0.07 mV. On main's grid (M5 at 2.7 um) sign-off gave the base 11.87 mV (1.88%) in run
+  2026-12-24-release-1.1 (Section 2); the ECO revision on that grid has not been judged.
 - The skew on the 100 worst setup paths is a median -50.6 ps at the tree stage, in release 1.0's
   tree and in the new one; its causes are named in `runs/2026-12-23-route-9.rst`, and no fix was
   tried.
@@ -225,7 +234,7 @@ flow through global placement with the flow checks, the four-state reset check, 
 | `make scan` | scan chain stitching by clock domain and place (`reports/scan_chains.txt`) |
 | `make cts` | clock trees, port budgets on the tree, setup and hold repair |
 | `make route` | global routing with repair, then detailed routing on M1 to M7 |
-| `make route-repair` | extraction, then the first pass (slew, setup and hold at all three corners, port buffers, routing of the changed nets with retries for pins without access point and for shorts) and the hold pass (hold again on the first pass's own extraction, routed only if a cell changed); the clock tree is left as built, and the split of far clock pins stays off (`CLOCK_SPLIT`) |
+| `make route-repair` | extraction, then the first pass (loads under a macro that a router violation names at the macro's pin moved in front of the pin; slew, setup and hold at all three corners, port buffers, routing of the changed nets with retries for pins without access point and for shorts) and the second pass (on the first pass's own extraction: slew and capacitance with a 20% margin and setup where they miss, hold again, routed only if a cell changed); the clock tree is left as built, and the split of far clock pins stays off (`CLOCK_SPLIT`) |
 | `make eco` | the 850 MHz ECO revision in `build/rtm_850`: the rounds `eco/round_N.tcl` in order on a copy of the base's final database, each with routing of what it touched, extraction and a timing report at 1.1765 ns, then fill, GDS and the ECO budget check |
 | `make eco-budget` | instances changed by the ECO against the base's count (limit 4%) and the SLVT share (limit 32%) |
 | `make final` | fill, final database, DEF, netlists, SPEF and GDS, from the database that `FINAL_START` in `flow/final.mk` names |
