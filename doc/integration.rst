@@ -626,7 +626,9 @@ The static drop limit is 3% of 0.63 V on each rail, 18.9 mV, counted from the
 M9 straps at the slow corner, and the whole of it belongs to the block
 (Lyddite-RTM specification, Section 10). The figures that follow are those of
 release 1.0, whose M5 straps stood 5.4 um apart. The grid in the table above has
-not yet been through sign-off. The base revision of release 1.0
+been through sign-off once, in the base revision of the databases that run
+2026-12-24-release-1.1 built at commit 8c89952, which is not a release: a static
+drop of 11.87 mV (1.88%). The base revision of release 1.0
 gives a static drop of 18.26 mV (2.90%), which is 96.6% of the block's budget
 and leaves 0.64 mV; the ECO revision, whose SLVT cells leak and switch
 more, gives 18.84 mV (2.99%), 99.7% of the budget, which leaves 0.07 mV. The chip's own drop down to the straps adds to
