@@ -4,8 +4,9 @@ Run 2026-12-24-release-1.1: the release sign-off run
 
 Release 1.1 was not made. This record gives the build that was meant for it, the first
 ``make signoff`` on its databases (at commit 8c89952), which failed the base's electrical
-check, and the change to the repair that was then tried against that failure, whose routing
-did not converge.
+check, and the slew repair that was then added to the repair's second pass: at a 20% margin
+its routing did not converge, and with no margin it routed clean and left 2 of the 12 pins
+over the limit.
 
 The build continued run 2026-12-23-route-9 in the same build folder. Its stages through
 detailed routing (RTL 7bcf36f; clock leaves among their sinks, M5 straps at 2.7 um) were taken
@@ -80,6 +81,25 @@ The violations lie across the die, on M2 to M7. The next retry would have taken 
 the database with the second pass's cells was not written, so the new buffers' places against
 the grid were not examined. In the earlier second pass (35 nets, 14 hold buffers) the router
 reached 0 violations in five iterations.
+
+The second pass then ran once more with no margin (``make route-repair
+ROUTE_SLEW_MARGIN=0``; the first pass's database was kept by its key). It found 4 slew
+misses among the drivers, inserted 3 buffers in 4 nets and 15 hold buffers, and its 35
+changed nets routed to 0 violations in five iterations (178, 26, 17, 6, 0). On the final
+database that ``make final`` made from it, ``signoff run --only electrical,slack`` gave::
+
+   FAIL  electrical   9 of 13 items passed, 348 s
+   fail slew/func/SS: 2 pins over; worst _089321_/B2 0.3596 ns (at most 0.32), place17633/A 0.3596 ns (at most 0.32)
+   fail slew/func/TT: 2 pins over; worst _089321_/B2 0.3277 ns (at most 0.32), place17633/A 0.3277 ns (at most 0.32)
+   PASS  slack        42 of 42 items passed (setup +13.1 ps, hold +5.0 ps)
+
+So 12 pins over fell to 2. The two are loads of ``net17633``, driven by ``place17634`` (BUFx3)
+at (197.9, 71.1) um, with two loads beside it and two 90 um away at (111.1, 104.3) um. The flow's
+own timing of the final database reads the same 359.6 ps, but the second pass did not buffer
+this net; its ``repair_design`` may judge the net on the global route's estimate rather than
+on the extracted parasitics, which was not checked. The margin stands at 0 in
+``flow/route_repair.mk``; the next attempt is a margin between 0 and 20%, or a repair of the
+nets that the extracted parasitics name.
 
 
 
@@ -166,5 +186,5 @@ The ECO revision's ``signoff run``, the scan shift simulations, the four-state r
 the layout checks and the ECO budget check of ``make signoff`` did not run on these databases,
 and neither did ``make views``, ``make views-compare``, ``make views-pin-access`` nor ``make
 clock-insertion`` (a ``make views`` of the 8c89952 databases was stopped when the second pass
-was changed). The skew on the worst setup paths was not measured on them. The slew misses of
-the first pass and the second pass's routing remain the open items for release 1.1.
+was changed). The skew on the worst setup paths was not measured on them. The two
+slew misses on ``net17633`` remain the open item for release 1.1, besides the throughput goal.

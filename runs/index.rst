@@ -151,11 +151,13 @@ and a whole ``signoff run`` (its whole run A).
      - 8c89952 and 5ce182b (flow), on route-9's routed database
      - repair with loads moved in front of macro pins (0 violations) and setup in the second
        pass; final databases of both revisions; ``make signoff`` at 8c89952 failed the base's
-       electrical check (12 pins over the slew limit); the second pass's slew repair of 5ce182b
-       left 346 router violations and was stopped (no database)
+       electrical check (12 pins over the slew limit); the second pass's slew repair at a 20%
+       margin left 346 router violations and was stopped; with no margin it routed clean and
+       left 2 pins over (359.6 ps, sign-off electrical on the new final base)
      - +13.1 (sign-off, func SS, at 8c89952); ECO revision +9.5 at 1.1765 ns (flow, round 2)
      - 0
      - +5.0 ps at FF (sign-off, at 8c89952)
      - 0 at both routings (as route-9)
-     - 0 (router and deck) at 8c89952; 346 (router) in the stopped second pass
+     - 0 (router and deck) at 8c89952; 346 (router) in the stopped second pass; 0 (router)
+       with no margin
      - 63.8% (87,129 placed cells)

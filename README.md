@@ -64,8 +64,10 @@ passed, and the throughput goal stayed open (`runs/2026-12-24-release-1.1.rst`).
 pass's slew repair (5ce182b) was then tried on the same databases: with its 20% margin it
 buffered 113 nets, and the routing of its 256 changed nets stood at 346 violations (170 of
 them shorts, 94 with VDD or VSS) through two attempts of 24 iterations, so that run was
-stopped without a database. Main's flow therefore does not reach a final database at present,
-and release 1.1 has not been made.
+stopped without a database. With no margin (the setting on main now), the second pass
+buffered 4 nets, routed its 35 changed nets to 0 violations, and sign-off's electrical check
+of the new final base found 2 pins over the limit (359.6 ps at SS, two far loads of one net)
+where there had been 12; setup +13.1 ps and hold +5.0 ps passed. Release 1.1 has not been made.
 
 ## RTL freeze
 
