@@ -35,7 +35,7 @@ export FLOW_DIR BUILD_DIR RTL_FILES SDC_FILE MQ_ENTRIES PLATFORM_DIR TECH_LEF CE
        CTS_BUFFERS CTS_MAX_FANOUT CTS_LEAF_SPREAD_UM CTS_LEAF_MOVE_UM CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE SETUP_MARGIN_PS \
        HOLD_MARGIN_PS ROUTE_THREADS CLOCK_SLEW_PS CLOCK_SPLIT_BUFFER CLOCK_SPLIT \
        MACRO_PIN_WINDOW_UM MACRO_PIN_PULL_UM MACRO_PIN_SEARCH_UM ROUTE_SPLIT_BUFFER ROUTE_SPLIT_MIN_UM \
-       ROUTE_SPLIT_SEARCH_UM
+       ROUTE_SPLIT_SEARCH_UM PIN_CHANNEL_TRACKS
 
 # ----------------------------------------------------------------------------
 # Content keys: a stage reruns when the text of its inputs or settings changes
@@ -69,6 +69,7 @@ CTS_INPUTS       = $(BUILD_DIR)/$(CTS_START).odb $(SDC_FILE) $(FLOW_DIR)/cts.tcl
                    $(FLOW_DIR)/port_buffers.tcl \
                    $(FLOW_DIR)/backend.mk
 GRT_INPUTS       = $(BUILD_DIR)/4_cts.odb $(SDC_FILE) $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/paths.tcl \
+                   $(FLOW_DIR)/pin_channels.tcl \
                    $(FLOW_DIR)/port_buffers.tcl \
                    $(FLOW_DIR)/backend.mk
 DRT_INPUTS       = $(BUILD_DIR)/5_1_global_route.odb $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/backend.mk

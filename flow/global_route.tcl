@@ -41,6 +41,11 @@ set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-M7 0.10
 
+# Routing blockages over the abstract's pin channels (pin_channels.tcl), kept in the database
+# through every later routing
+source $::env(FLOW_DIR)/pin_channels.tcl
+pin_channel_blockages
+
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
 
 estimate_parasitics -global_routing

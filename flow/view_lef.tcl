@@ -18,6 +18,16 @@ set die_height [[$block getDieArea] yMax]
 # which the chip could route and change the coupling that the block's timing was signed
 # off with.
 set solid_layers {M1 M2 M3 M4 M5 M6 M7}
+
+# The routing blockages over the pin channels (pin_channels.tcl) kept the block's wires out
+# of the channels; they are no metal, and the abstract writer would give them as
+# obstructions, so they are removed here, in this session only.
+set channel_blockages 0
+foreach obstruction [$block getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+  incr channel_blockages
+}
+puts "Routing blockages left out of the abstract: $channel_blockages"
 write_abstract_lef -bloat_occupied_layers $::env(VIEW_FILE).solid
 
 # M8 and M9 carry only the supply grid, so they keep its exact shapes. The default bloat
