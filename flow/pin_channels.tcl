@@ -9,11 +9,10 @@
 # the die edge. Before global routing, each channel therefore gets a routing blockage on
 # both layers, as deep as the abstract's channel (PIN_CHANNEL_TRACKS past the pin's inner end
 # and to either side), less a strip on every pin's own track on its own layer, through which
-# the pin's net leaves the edge straight inwards. The strip is one pitch less a wire width
-# wide on each side of the track's centre, so that the blockage edges stand a full spacing
-# from the pin's wire, and it is cut across the whole depth of every channel on that edge and
-# layer, so that a neighbour's deeper channel does not close it. view_lef.tcl leaves the
-# blockages out of the abstract.
+# the pin's net leaves the edge straight inwards. The strip reaches one pitch less half a
+# wire width to each side of the track's centre, to the next track's wire, and it is cut
+# across the whole depth of every channel on that edge and layer, so that a neighbour's
+# deeper channel does not close it. view_lef.tcl leaves the blockages out of the abstract.
 
 proc pin_channel_blockages {} {
   set block  [ord::get_db_block]
@@ -75,8 +74,9 @@ proc pin_channel_blockages {} {
     }
   }
 
-  # Each channel less the strips across it, cut along the edge
-  set count 0
+  # Each channel less the strips across it, cut along the edge. Channels overlap, so the
+  # blockages are gathered first, each once.
+  set shapes [dict create]
   dict for {key rects} $channels {
     lassign $key layer edge
     set tech_layer [$tech findLayer $layer]
@@ -107,17 +107,53 @@ proc pin_channel_blockages {} {
       if {$start < $high} {
         lappend pieces [list $start $high]
       }
+      # On a layer with pins on this edge, each piece becomes one blockage of wire width on
+      # each routing track that lies wholly inside it: the detailed router gives a blockage
+      # the spacing of its own width, and a wide one would stand 72 nm from the pins' wires
+      # beside it on M4 to M7, twice to three times a minimum-width wire's spacing. Between
+      # two such tracks lies less than a wire's width, so the channel stays closed to other
+      # nets.
       foreach piece $pieces {
         lassign $piece a b
-        if {$edge in {west east}} {
-          odb::dbObstruction_create $block $tech_layer $x1 $a $x2 $b
+        if {[llength $cuts]} {
+          set half [expr {[$tech_layer getWidth] / 2}]
+          foreach track [channel_tracks $block $tech_layer $edge] {
+            if {$track - $half < $a || $track + $half > $b} continue
+            if {$edge in {west east}} {
+              dict set shapes [list $tech_layer $x1 [expr {$track - $half}] $x2 [expr {$track + $half}]] 1
+            } else {
+              dict set shapes [list $tech_layer [expr {$track - $half}] $y1 [expr {$track + $half}] $y2] 1
+            }
+          }
+        } elseif {$edge in {west east}} {
+          dict set shapes [list $tech_layer $x1 $a $x2 $b] 1
         } else {
-          odb::dbObstruction_create $block $tech_layer $a $y1 $b $y2
+          dict set shapes [list $tech_layer $a $y1 $b $y2] 1
         }
-        incr count
       }
     }
   }
-  puts "Pin channels: $count routing blockages on [dict size $channels] layer and edge groups"
+  set count 0
+  set thin 0
+  foreach shape [dict keys $shapes] {
+    lassign $shape tech_layer x1 y1 x2 y2
+    odb::dbObstruction_create $block $tech_layer $x1 $y1 $x2 $y2
+    incr count
+    if {min($x2 - $x1, $y2 - $y1) <= [$tech_layer getWidth]} { incr thin }
+  }
+  puts "Pin channels: $count routing blockages ($thin of wire width) on\
+    [dict size $channels] layer and edge groups"
   return $count
+}
+
+# Track centres of LAYER along EDGE, with pins on the edge running across it
+proc channel_tracks {block tech_layer edge} {
+  set grid [$block findTrackGrid $tech_layer]
+  if {$grid eq "NULL"} {
+    error "pin_channels: layer [$tech_layer getName] has no tracks"
+  }
+  if {$edge in {west east}} {
+    return [$grid getGridY]
+  }
+  return [$grid getGridX]
 }
