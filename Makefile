@@ -15,6 +15,7 @@ include $(FLOW_DIR)/config.mk
 include $(FLOW_DIR)/backend.mk
 include $(FLOW_DIR)/route_repair.mk
 include $(FLOW_DIR)/route_split.mk
+include $(FLOW_DIR)/pin_channels.mk
 include $(FLOW_DIR)/final.mk
 include $(FLOW_DIR)/eco.mk
 include $(FLOW_DIR)/clock_insertion.mk
@@ -69,7 +70,7 @@ CTS_INPUTS       = $(BUILD_DIR)/$(CTS_START).odb $(SDC_FILE) $(FLOW_DIR)/cts.tcl
                    $(FLOW_DIR)/port_buffers.tcl \
                    $(FLOW_DIR)/backend.mk
 GRT_INPUTS       = $(BUILD_DIR)/4_cts.odb $(SDC_FILE) $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/paths.tcl \
-                   $(FLOW_DIR)/pin_channels.tcl \
+                   $(FLOW_DIR)/pin_channels.tcl $(FLOW_DIR)/pin_channels.mk \
                    $(FLOW_DIR)/port_buffers.tcl \
                    $(FLOW_DIR)/backend.mk
 DRT_INPUTS       = $(BUILD_DIR)/5_1_global_route.odb $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/backend.mk

@@ -28,8 +28,3 @@ HOLD_MARGIN_PS        = 5
 # 15 cores; at 8 threads the first iteration took 48 min and peaked at 29 GB (run
 # 2026-12-21-route-1). The count is fixed so that runs repeat exactly.
 ROUTE_THREADS         = 12
-
-# Tracks of routing blockage around each pin's channel past its inner end and to either
-# side, on its layer and the layer above, set before global routing (pin_channels.tcl); the
-# abstract's channels (view_lef.tcl) are as wide
-PIN_CHANNEL_TRACKS = 3
