@@ -173,3 +173,14 @@ and a whole ``signoff run`` (its whole run A).
      - 0 at both routings (as route-9)
      - 0 (router and deck)
      - 63.8% (87,134 placed cells)
+   * - 2026-12-24-pin-channels-1
+     - c8dd2f0 (branch ``pin-channels``), on release 1.1's clock-tree database, scratch build
+     - routing blockages over the pin channels (first version, 7,447 wide blockages); global
+       routing; detailed routing stopped at iteration 20 with 18 violations (16 spacing between
+       pins' wires and the blockages beside them)
+     - +0.3 (flow, global route)
+     - 0
+     - -20.8 ps (flow, global route, before the repair passes)
+     - 0 at both routings
+     - 18 (router), stopped
+     - 64% (global route)

@@ -140,17 +140,15 @@ its figure, cause and attempts. Neither revision is signed off.
 - Pin access in the abstract: `make views-pin-access` fails on both revisions of release 1.1.
   Every pin routes from a top around the abstract without violation, but 534 of the 1,557 pins
   have no open channel on their layer or the layer above, closed by wires of the block's own
-  port nets that run along the die edge (run 2026-12-24-release-1.1b, Section 4). The fix,
-  routing blockages over the channels before global routing with each pin's own track left
-  open, is on the branch `pin-channels` (c8dd2f0), not on main: on release 1.1's clock-tree
-  database it set 7,447 blockages, left every pin's own track open and routed globally with no
-  overflow (worst setup +0.3 ps at global routing before the repair passes, against +11.2 ps
-  in run 2026-12-23-route-9). Its detailed routing, in a scratch build, stood at 18 violations
-  after 20 iterations and was stopped: 16 of them spacing between a pin's own shape at the
-  die edge and the blockages beside it (M4 to M7), 2 end-of-line keep-outs at FIFO macro pins
-  as in run 2026-12-23-route-9. The router seems to space wires from the blockages as from wide
-  metal, so the open strip on each pin's track needs more room or the blockages a design-rule
-  width; not yet tried. Its repair, sign-off and views have not been run.
+  port nets that run along the die edge (run 2026-12-24-release-1.1b, Section 4). Main now sets
+  routing blockages over the channels before global routing (`flow/pin_channels.tcl`), with
+  each pin's own track left open and, on the pin's own layer, one blockage of wire width on
+  every other track, since the detailed router spaces wires from a wide blockage as from wide
+  metal (72 nm on M4 to M7): the first version, with wide blockages, stood at 16 such spacing
+  violations after 20 iterations of a trial detailed route (run 2026-12-24-pin-channels-1)
+  and was stopped. The abstract leaves the blockages out (`flow/view_lef.tcl`). Main's
+  routing, repair, final stage, ECO rounds, views and sign-off have not yet been run with
+  them, so the figures of this README remain release 1.1's.
 
 Known weaknesses, not caught by a check:
 
@@ -173,10 +171,6 @@ Known weaknesses, not caught by a check:
 - The second repair pass splits a net only where its extracted slew misses at loads 40 um or
   more from the driver; a miss nearer the driver is left to repair_design, which places its
   buffers on its own estimate.
-- Main's `flow/route_repair.tcl` differs from release 1.1's in a comment only (the cause of the
-  slew misses, stated as shown in run 2026-12-24-release-1.1b, Section 1). The comment is part
-  of the repair's content key, so `make` on main runs the repair's two passes, the final stage
-  and the ECO rounds again before its figures stand; release 1.1's are those of 29ddc7f.
 
 ## The 850 MHz ECO revision
 
