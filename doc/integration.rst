@@ -788,10 +788,19 @@ fails on both: all 1,557 pins route from the top without violation, but 534 pins
 open channel (355 pins on M6, 179 on M5, 24 on M4, 12 on M7). On the previous final database
 of the same routing, which gave the same counts, the closing shapes were, but for 8, wires of
 40 of the block's own port nets that run along the die edge through their neighbours'
-channels, most of them on the layer above the pin. The flow sets no routing blockage over the channels
-before global routing, which the fix needs; until then a chip router can reach each pin on
-its own layer from the die edge, and a via from the layer above onto a pin can meet a
-block wire there.
+channels, most of them on the layer above the pin.
+
+The flow now sets routing blockages over the channels before global routing
+(``flow/pin_channels.tcl``): each channel, three tracks past the pin's inner end and to either
+side, is blocked on the pin's layer and the layer above, but for each pin's own track on its
+own layer, through which the pin's net leaves the edge. On the pin's own layer the blockage is
+one wire width wide on every other track, since the detailed router spaces a wire from a wide
+blockage as from wide metal (72 nm on M4 to M7). The abstract leaves the blockages out. Until
+the views are made again from final databases routed so, the views of release 1.1 stand as
+described above: a chip router can reach each pin on its own layer from the die edge, and a via
+from the layer above onto a pin can meet a block wire there. On the detailed router's database
+of the new routing, before the repair passes (run 2026-12-24-pin-channels-2, Section 3), the
+same scripts found all 1,557 pins with an open channel, routed from the top without violation.
 
 The views are made by the targets in the following table. They take the final
 files of a revision as they are and never start the flow. A revision's final
@@ -839,9 +848,11 @@ release 1.0 (run 2026-12-23-release-1.0):
   layer above is checked by its shape alone. With the block off the chip's
   tracks the router reached the pins through neither abstract.
 * Inside a channel the block's wires of other nets are obstructions, and
-  ``make views-pin-access`` fails on any within two tracks of a pin. The
-  stand-in had no signal wires, so it is not known whether the final
-  databases have such wires.
+  ``make views-pin-access`` fails on any within two tracks of a pin. Release
+  1.1's final databases have such wires at 534 pins (Section 10). The
+  routing blockages of Section 10 keep them out; the new routing was checked
+  on the detailed router's database alone (run 2026-12-24-pin-channels-2),
+  not yet on final databases.
 * The min view takes its output transitions and the load dependence of its
   clock-to-output delays from the latest path to each output. Both views were
   compared with the block only without an output load.

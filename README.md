@@ -144,11 +144,15 @@ its figure, cause and attempts. Neither revision is signed off.
   routing blockages over the channels before global routing (`flow/pin_channels.tcl`), with
   each pin's own track left open and, on the pin's own layer, one blockage of wire width on
   every other track, since the detailed router spaces wires from a wide blockage as from wide
-  metal (72 nm on M4 to M7): the first version, with wide blockages, stood at 16 such spacing
-  violations after 20 iterations of a trial detailed route (run 2026-12-24-pin-channels-1)
-  and was stopped. The abstract leaves the blockages out (`flow/view_lef.tcl`). Main's
-  routing, repair, final stage, ECO rounds, views and sign-off have not yet been run with
-  them, so the figures of this README remain release 1.1's.
+  metal (72 nm on M4 to M7); the first version, with wide blockages, stood at 16 such spacing
+  violations after 20 iterations of a trial detailed route (run 2026-12-24-pin-channels-1).
+  The abstract leaves the blockages out (`flow/view_lef.tcl`). Main routed with them in run
+  2026-12-24-pin-channels-2: global routing without overflow, detailed routing down to the 2
+  end-of-line keep-outs at FIFO macro pins that route-9 also left, and the pin-access scripts
+  on that database found every pin open and routed (0 of 1,557 without an open channel). The
+  repair on that database is not finished (Section 4 of that run record), so no final
+  database, view or sign-off of the new routing exists yet, and the figures of this README
+  remain release 1.1's.
 
 Known weaknesses, not caught by a check:
 
