@@ -184,3 +184,13 @@ and a whole ``signoff run`` (its whole run A).
      - 0 at both routings
      - 18 (router), stopped
      - 64% (global route)
+   * - 2026-12-24-pin-channels-2
+     - 0361aaa (main), on release 1.1's clock-tree database
+     - global and detailed routing with the pin-channel blockages (second version); pin access
+       of the routed database; first repair pass (see the record for how far it came)
+     - +0.3 (flow, global route); +10.97 after the first pass's setup repair (flow, SS)
+     - 0
+     - -20.8 ps (flow, global route)
+     - 0 at both routings
+     - 2 after detailed routing (FIFO keep-outs, as route-9)
+     - 64% (global route)
