@@ -531,6 +531,8 @@ for {set attempt 1} {1} {incr attempt} {
       }
     }
     if {$attempt == $max_attempts || [llength $nets] == 0} {
+      # The routed state is kept for a look at the violations; no stage reads it.
+      write_db $::env(BUILD_DIR)/${out_stage}_failed.odb
       error "detailed routing ended with $violations violations"
     }
     # From the second attempt on, loads under a macro pin that a violation names are

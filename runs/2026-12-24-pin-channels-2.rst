@@ -59,4 +59,25 @@ pass's retry routed again without those cells' wires each time. The fifth attemp
 4,569, 4,388, 4,140 and then stood at 4,128 violations from the fifth iteration to the 24th
 (shorts and end-of-line keep-outs on M2 to M4, spread over the whole die), with those
 iterations taking no time. The sixth and last attempt took the wires of every net within
-2.5 um of a violation, 51,654 nets, and routes them again.
+2.5 um of a violation, 51,654 nets, and routed them again: 68,857, 14,513, then 4,853, 4,279,
+4,191, 4,169, 4,140 and from there 4,130 to 4,134 to the 24th iteration (59 minutes). The
+last report holds 4,130 violations: 1,909 ``Short``, 1,472 ``Lef58EolKeepOut``, 369
+``Metal Spacing``, 204 ``Lef58SpacingEndOfLine``, 137 ``Lef58CutSpacingTable`` and 39
+``Cut Short``, on M2 to M7 with most on M2 to M4, 348 of them with ``VDD`` or ``VSS``. The
+counts by layer and kind were those of the fifth attempt, so routing every net near them
+again from nothing did not change them. Since that was the last attempt, the pass would stop
+with an error; it was stopped once the report was written, and no repaired database exists.
+
+5. Cause, not yet known, and next step
+======================================
+
+Release 1.1's first pass on its own routing met one DRT-1231 and then routed to 0 violations
+(3,602, 390, 265, 29, 5, 4, 4, 0). Here the same violations came back through a full routing
+of the nets around them, which points at something that the router does not move: the pins
+or placement of the cells that the pass added (857 hold buffers) or moved, or their access
+points after the four DRT-1231 retries, rather than at the wires. The pass kept no database
+of that state. The flow's ``flow/route_repair.tcl`` now writes ``5_3_repair_failed.odb`` (or
+``5_4_hold_failed.odb``) before it stops on routing violations, so that the next run can be
+read at the violations. The repair, the final stage, the ECO rounds, the views and sign-off of
+the new routing have not been run.
+

@@ -187,10 +187,12 @@ and a whole ``signoff run`` (its whole run A).
    * - 2026-12-24-pin-channels-2
      - 0361aaa (main), on release 1.1's clock-tree database
      - global and detailed routing with the pin-channel blockages (second version); pin access
-       of the routed database; first repair pass (see the record for how far it came)
+       of the routed database (0 of 1,557 pins closed); the first repair pass stopped with
+       4,130 violations after six routing attempts, no repaired database
      - +0.3 (flow, global route); +10.97 after the first pass's setup repair (flow, SS)
      - 0
      - -20.8 ps (flow, global route)
      - 0 at both routings
-     - 2 after detailed routing (FIFO keep-outs, as route-9)
+     - 2 after detailed routing (FIFO keep-outs, as route-9); 4,130 in the first repair
+       pass, stopped
      - 64% (global route)

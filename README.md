@@ -150,9 +150,14 @@ its figure, cause and attempts. Neither revision is signed off.
   2026-12-24-pin-channels-2: global routing without overflow, detailed routing down to the 2
   end-of-line keep-outs at FIFO macro pins that route-9 also left, and the pin-access scripts
   on that database found every pin open and routed (0 of 1,557 without an open channel). The
-  repair on that database is not finished (Section 4 of that run record), so no final
-  database, view or sign-off of the new routing exists yet, and the figures of this README
-  remain release 1.1's.
+  first repair pass on that database failed: after four DRT-1231 retries its routing stood at
+  4,130 violations (shorts and end-of-line keep-outs, most on M2 to M4, all over the die), and
+  a sixth attempt that routed the 51,654 nets near them again from nothing ended at the same
+  counts, so the cause lies in what the router does not move (the added cells or their access
+  points), not yet found (run 2026-12-24-pin-channels-2, Sections 4 and 5). No repaired or
+  final database, view or sign-off of the new routing exists, and the figures of this README
+  remain release 1.1's. The build folder that the run used holds release 1.1's stages through
+  the clock tree and the new routing; `make` starts again at the first repair pass.
 
 Known weaknesses, not caught by a check:
 
