@@ -156,8 +156,7 @@ its figure, cause and attempts. Neither revision is signed off.
   counts, so the cause lies in what the router does not move (the added cells or their access
   points), not yet found (run 2026-12-24-pin-channels-2, Sections 4 and 5). No repaired or
   final database, view or sign-off of the new routing exists, and the figures of this README
-  remain release 1.1's. The build folder that the run used holds release 1.1's stages through
-  the clock tree and the new routing; `make` starts again at the first repair pass.
+  remain release 1.1's.
 
 Known weaknesses, not caught by a check:
 
