@@ -34,7 +34,7 @@ export FLOW_DIR BUILD_DIR RTL_FILES SDC_FILE MQ_ENTRIES PLATFORM_DIR TECH_LEF CE
        BANK_COLUMN TAG_CHANNEL MACRO_HALO RING_CHANNEL_MIN THREADS TAP_CELL TAP_DISTANCE \
        PLACE_DENSITY MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER SCAN_CHAINS CTS_START CTS_ROOT_BUFFER \
        CTS_BUFFERS CTS_MAX_FANOUT CTS_LEAF_SPREAD_UM CTS_LEAF_MOVE_UM CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE SETUP_MARGIN_PS \
-       HOLD_MARGIN_PS ROUTE_THREADS CLOCK_SLEW_PS CLOCK_SPLIT_BUFFER CLOCK_SPLIT \
+       HOLD_MARGIN_PS ROUTE_THREADS ROUTE_MAX_ATTEMPTS CLOCK_SLEW_PS CLOCK_SPLIT_BUFFER CLOCK_SPLIT \
        MACRO_PIN_WINDOW_UM MACRO_PIN_PULL_UM MACRO_PIN_SEARCH_UM ROUTE_SPLIT_BUFFER ROUTE_SPLIT_MIN_UM \
        ROUTE_SPLIT_SEARCH_UM PIN_CHANNEL_TRACKS
 
@@ -54,7 +54,7 @@ define run
 	/usr/bin/time -f '%e' -o $(BUILD_DIR)/logs/$(1).seconds $(2) > $(BUILD_DIR)/logs/$(1).log
 endef
 
-.PHONY: FORCE synth floorplan place scan cts route route-repair images summary checks ci-flow clean-rtm
+.PHONY: FORCE synth floorplan place scan cts route route-repair images summary checks ci-flow clean-rtm flow-tests
 FORCE:
 
 SYNTH_INPUTS     = $(RTL_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/icg_map.v $(FLOW_DIR)/config.mk
@@ -75,6 +75,7 @@ GRT_INPUTS       = $(BUILD_DIR)/4_cts.odb $(SDC_FILE) $(FLOW_DIR)/global_route.t
                    $(FLOW_DIR)/backend.mk
 DRT_INPUTS       = $(BUILD_DIR)/5_1_global_route.odb $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/backend.mk
 REPAIR_ROUTE_INPUTS = $(BUILD_DIR)/5_route.odb $(SDC_FILE) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/route_repair.tcl \
+                   $(FLOW_DIR)/route_procs.tcl $(FLOW_DIR)/route_attempt.tcl $(FLOW_DIR)/route_attempts.sh \
                    $(FLOW_DIR)/port_buffers.tcl \
                    $(FLOW_DIR)/paths.tcl $(FLOW_DIR)/backend.mk $(FLOW_DIR)/route_repair.mk
 REPAIR_HOLD_INPUTS  = $(BUILD_DIR)/5_3_repair.odb $(REPAIR_ROUTE_INPUTS) $(FLOW_DIR)/route_split.tcl \
@@ -172,14 +173,18 @@ route-repair: $(BUILD_DIR)/5_4_hold.odb
 $(BUILD_DIR)/5_3_repair.odb: $(BUILD_DIR)/route_repair.key
 	$(call run,5_3_extract,env EXTRACT_DB=$(BUILD_DIR)/5_route.odb EXTRACT_SPEF=$(BUILD_DIR)/5_route.spef \
 	  $(OPENROAD) $(FLOW_DIR)/extract.tcl)
+	rm -f $(BUILD_DIR)/5_3_repair_route.status
 	$(call run,5_3_repair,env REPAIR_PASS=full REPAIR_START=5_route REPAIR_START_DRC=5_2_route_drc REPAIR_OUT=5_3_repair \
 	  $(ROUTE_OPENROAD) $(FLOW_DIR)/route_repair.tcl)
+	env REPAIR_OUT=5_3_repair bash $(FLOW_DIR)/route_attempts.sh $(ROUTE_OPENROAD)
 
 $(BUILD_DIR)/5_4_hold.odb: $(BUILD_DIR)/hold_repair.key
 	$(call run,5_4_extract,env EXTRACT_DB=$(BUILD_DIR)/5_3_repair.odb EXTRACT_SPEF=$(BUILD_DIR)/5_3_repair.spef \
 	  $(OPENROAD) $(FLOW_DIR)/extract.tcl)
+	rm -f $(BUILD_DIR)/5_4_hold_route.status
 	$(call run,5_4_hold,env REPAIR_PASS=hold REPAIR_START=5_3_repair REPAIR_START_DRC=5_3_repair_drc REPAIR_OUT=5_4_hold \
 	  $(ROUTE_OPENROAD) $(FLOW_DIR)/route_repair.tcl)
+	env REPAIR_OUT=5_4_hold bash $(FLOW_DIR)/route_attempts.sh $(ROUTE_OPENROAD)
 
 # ----------------------------------------------------------------------------
 # Pictures
@@ -242,8 +247,12 @@ SIGNOFF_JOBS ?= 8
 
 .PHONY: ci ci-function ci-layout ci-early
 
-ci:
+ci: flow-tests
 	$(MAKE) -j2 ci-function ci-layout
+
+# The flow's own drivers on good and bad inputs
+flow-tests:
+	bash tests/flow/route_attempts_test.sh
 
 ci-function:
 	$(SIGNOFF) run signoff/rtm.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \

@@ -76,24 +76,8 @@ timing_summary "Round $round after its changes, start parasitics" $report_dir/ec
 # Legalisation
 # ----------------------------------------------------------------------------
 # Unchanged and Vt-swapped cells are locked, so that only new and resized cells move.
-proc inst_nets {inst} {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      lappend nets $net
-    }
-  }
-  return $nets
-}
-
-proc destroy_net_wires {nets} {
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
+# inst_nets and destroy_net_wires come from the repair passes' routing procedures.
+source $::env(FLOW_DIR)/route_procs.tcl
 
 if {[llength $rewired]} {
   set locked {}
@@ -129,39 +113,19 @@ if {[llength $rewired]} {
   # --------------------------------------------------------------------------
   # Detailed routing
   # --------------------------------------------------------------------------
-  # The router can lose the access point of a pin on a net that the round did not touch
-  # (DRT-1231). Every pin named in its messages loses the wires of its cell's nets, and the
-  # router runs again.
-  set max_attempts 6
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route \
-        -output_drc           $report_dir/eco_round_${round}_drc.rpt \
-        -drc_report_iter_step 5 \
-        -verbose              1
-    } message]
-    set router_log [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    set pins [lsort -unique [regexp -all -inline -- {Pin \S+ does not have access point} $router_log]]
-    if {$attempt == $max_attempts || [llength $pins] == 0} {
-      error $message
-    }
-    foreach line $pins {
-      set pin_name [lindex [split $line " "] 1]
-      set iterm [$block findITerm $pin_name]
-      if {$iterm eq "NULL"} {
-        error "DRT-1231 names $pin_name, which the database does not hold"
-      }
-      puts "Attempt $attempt: routing again without the wires of [[$iterm getInst] getName]"
-      destroy_net_wires [inst_nets [$iterm getInst]]
-    }
-  }
-  check_antennas -report_file $report_dir/eco_round_${round}_antennas.rpt
+  # The routing attempts run as the repair passes' do, each in an openroad process of its
+  # own (flow/route_attempt.tcl, driven by flow/route_attempts.sh), since the detailed
+  # router reads the database only on its first call in a process. They retry after
+  # DRT-1231 and after routing violations, and their last attempt writes the round's
+  # database.
+  write_db $::env(ECO_DIR)/eco_round_${round}_route_in.odb
+  set status "route 1"
 } else {
   puts "Round $round moved, resized and added no cell: wires kept, no routing"
+  write_db $::env(ECO_DIR)/eco_round_${round}.odb
+  set status "routed"
 }
 
-write_db $::env(ECO_DIR)/eco_round_${round}.odb
+set status_file [open $::env(ECO_DIR)/eco_round_${round}_route.status w]
+puts $status_file $status
+close $status_file

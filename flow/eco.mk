@@ -13,7 +13,8 @@ ECO_PERIOD_PS = 1176.5
 ECO_ROUNDS      := $(shell ls $(ROOT)/eco 2>/dev/null | sed -n 's/^round_\([0-9][0-9]*\)\.tcl$$/\1/p' | sort -n)
 ECO_FINAL_START  = eco_round_$(or $(lastword $(ECO_ROUNDS)),0)
 # The Makefile sets SDC_FILE after its includes, later than these rules are read.
-ECO_INPUTS       = $(ECO_SCRIPTS)/apply_round.tcl $(ECO_SCRIPTS)/slvt_swaps.tcl $(ECO_SCRIPTS)/report_timing.tcl \
+ECO_INPUTS       = $(ECO_SCRIPTS)/apply_round.tcl $(FLOW_DIR)/route_procs.tcl $(FLOW_DIR)/route_attempt.tcl \
+                   $(FLOW_DIR)/route_attempts.sh $(FLOW_DIR)/route_repair.mk $(ECO_SCRIPTS)/slvt_swaps.tcl $(ECO_SCRIPTS)/report_timing.tcl \
                    $(ECO_SCRIPTS)/timing_summary.tcl $(or $(SDC_FILE),$(FLOW_DIR)/rtm.sdc) $(FLOW_DIR)/eco.mk
 
 # The period goes to the ECO's own commands only. Exported with the rest, it would move the
@@ -56,9 +57,11 @@ $(ECO_DIR)/eco_round_$(1).key: $(ECO_DIR)/eco_round_$(shell expr $(1) - 1).odb F
 	$$(call eco_key,eco_round_$(1),$$< $$(<:.odb=.spef) $(ECO_SCRIPTS)/round_$(1).tcl $$(ECO_INPUTS),$$(ECO_PERIOD_PS))
 
 $(ECO_DIR)/eco_round_$(1).odb: $(ECO_DIR)/eco_round_$(1).key
+	rm -f $(ECO_DIR)/eco_round_$(1)_route.status
 	$$(ECO_ENV) ECO_ROUND=$(1) ECO_START_DB=$(ECO_DIR)/eco_round_$(shell expr $(1) - 1).odb \
 	  ECO_START_SPEF=$(ECO_DIR)/eco_round_$(shell expr $(1) - 1).spef \
 	  $$(ROUTE_OPENROAD) $$(ECO_SCRIPTS)/apply_round.tcl > $$(ECO_DIR)/logs/eco_round_$(1).log
+	$$(ECO_ENV) REPAIR_OUT=eco_round_$(1) bash $$(FLOW_DIR)/route_attempts.sh $$(ROUTE_OPENROAD)
 	$$(ECO_ENV) EXTRACT_DB=$$@ EXTRACT_SPEF=$$(@:.odb=.spef) \
 	  $$(OPENROAD) $$(FLOW_DIR)/extract.tcl > $$(ECO_DIR)/logs/eco_round_$(1)_extract.log
 	$$(ECO_ENV) ECO_DB=$$@ ECO_SPEF=$$(@:.odb=.spef) ECO_REPORT=$$(ECO_DIR)/reports/eco_round_$(1)_timing.rpt \

@@ -18,3 +18,7 @@ MACRO_PIN_WINDOW_UM = 0.5
 MACRO_PIN_PULL_UM   = 1.5
 # Rows and sites searched for a free site round that point
 MACRO_PIN_SEARCH_UM = 6.0
+
+# Detailed-routing attempts of each repair pass, each in an openroad process of its own
+# (route_attempt.tcl)
+ROUTE_MAX_ATTEMPTS = 6

@@ -110,202 +110,7 @@ if {$pass eq "full" && $::env(CLOCK_SPLIT)} {
   }
 }
 
-# ----------------------------------------------------------------------------
-# Router violations at macro pins
-# ----------------------------------------------------------------------------
-# The detailed router's report names, for each violation, its nets and its box.
-proc drc_nets {report} {
-  if {![file exists $report]} {
-    error "router report $report is missing"
-  }
-  set nets [dict create]
-  set boxes {}
-  set count 0
-  set file [open $report r]
-  while {[gets $file line] >= 0} {
-    if {[string match "violation type:*" $line]} {
-      incr count
-    }
-    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      foreach source [regexp -all -inline {\S+} $sources] {
-        if {[string match net:* $source]} {
-          dict set nets [string range $source 4 end] 1
-        }
-      }
-    }
-    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-      lappend boxes [list $x0 $y0 $x1 $y1]
-    }
-  }
-  close $file
-  if {$count != [llength $boxes]} {
-    error "router report $report: $count violations but [llength $boxes] boxes read"
-  }
-  return [list $count [dict keys $nets] $boxes]
-}
-
-# A violation between a wire and a macro pin can stay through every attempt when the wire
-# is the route of a neighbouring pin of the same macro that has to turn round the macro's
-# corner to reach a load placed under it. In run 2026-12-23-route-9 an end-of-line keep-out
-# on M4 stayed through three attempts between the pin rdata_out[5] of a FIFO macro and the
-# route of rdata_out[8] (fifo_out_data[200]), which ran down the macro's pin edge, through
-# the column of the pins below, to its one load, a decode register placed under the
-# macro's lower left corner. Such a load is moved out in front of its macro pin, to the
-# free site nearest to the point MACRO_PIN_PULL_UM from the macro's edge (beyond its halo),
-# so that its route leaves the pin straight out. Only standard cells
-# on a signal net named in a violation whose box lies within MACRO_PIN_WINDOW_UM of the
-# net's macro pin are moved.
-# The free site nearest to (x, y) for the cell, on the macro's side of that point and no
-# nearer to the macro than (x, y): the legaliser alone put the register of run route-9 back
-# under the macro, the nearest free site to the point in front of the pin. Sites are taken
-# from the rows within MACRO_PIN_SEARCH_UM of the point (or the distance given); every
-# placed cell and placement blockage there counts as taken. A side other than left, right,
-# bottom or top searches all round the point.
-proc free_site {inst x y side macro {search_um ""}} {
-  global block
-  if {$search_um eq ""} {
-    set search_um $::env(MACRO_PIN_SEARCH_UM)
-  }
-  set dbu    [$block getDbUnitsPerMicron]
-  set reach  [expr {round($search_um * $dbu)}]
-  set width  [[$inst getMaster] getWidth]
-  set height [[$inst getMaster] getHeight]
-  # Search box, kept on the far side of (x, y) from the macro
-  set x0 [expr {$x - $reach}]
-  set x1 [expr {$x + $width + $reach}]
-  set y0 [expr {$y - $reach}]
-  set y1 [expr {$y + $height + $reach}]
-  switch $side {
-    left   { set x1 [expr {$x + $width}] }
-    right  { set x0 $x }
-    bottom { set y1 [expr {$y + $height}] }
-    top    { set y0 $y }
-  }
-  set taken {}
-  foreach other [$block getInsts] {
-    if {$other eq $inst || [$other getPlacementStatus] eq "NONE"} {
-      continue
-    }
-    set box [$other getBBox]
-    if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} {
-      continue
-    }
-    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  set best ""
-  set best_distance 0
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] < $y0 || [$box yMin] + $height > $y1 || [$box yMax] - [$box yMin] != $height} {
-      continue
-    }
-    set row_y [$box yMin]
-    set step  [[$row getSite] getWidth]
-    set intervals {}
-    foreach other $taken {
-      lassign $other ox0 oy0 ox1 oy1
-      if {$oy1 > $row_y && $oy0 < $row_y + $height} {
-        lappend intervals [list $ox0 $ox1]
-      }
-    }
-    set start [expr {max([$box xMin], $x0)}]
-    set start [expr {[$box xMin] + (($start - [$box xMin] + $step - 1) / $step) * $step}]
-    for {set site_x $start} {$site_x + $width <= min([$box xMax], $x1)} {incr site_x $step} {
-      set free 1
-      foreach interval $intervals {
-        lassign $interval ox0 ox1
-        if {$ox1 > $site_x && $ox0 < $site_x + $width} {
-          set free 0
-          break
-        }
-      }
-      if {!$free} {
-        continue
-      }
-      set distance [expr {abs($site_x - $x) + abs($row_y - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best [list $site_x $row_y [$row getOrient]]
-        set best_distance $distance
-      }
-    }
-  }
-  return $best
-}
-
-proc pull_macro_loads {report} {
-  global block
-  set dbu [$block getDbUnitsPerMicron]
-  set window [expr {round($::env(MACRO_PIN_WINDOW_UM) * $dbu)}]
-  set pull   [expr {round($::env(MACRO_PIN_PULL_UM) * $dbu)}]
-  lassign [drc_nets $report] count names boxes
-  set moved {}
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
-      continue
-    }
-    set macro_pin NULL
-    foreach iterm [$net getITerms] {
-      if {![[[$iterm getInst] getMaster] isBlock]} {
-        continue
-      }
-      lassign [$iterm getAvgXY] found x y
-      foreach box $boxes {
-        lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
-        if {$found && $x >= $x0 - $window && $x <= $x1 + $window &&
-            $y >= $y0 - $window && $y <= $y1 + $window} {
-          set macro_pin $iterm
-        }
-      }
-    }
-    if {$macro_pin eq "NULL"} {
-      continue
-    }
-    set macro [[$macro_pin getInst] getBBox]
-    lassign [$macro_pin getAvgXY] found pin_x pin_y
-    # The side of the macro that the pin lies on, and the point in front of it
-    set sides [list \
-      [list [expr {abs($pin_x - [$macro xMin])}] left] \
-      [list [expr {abs([$macro xMax] - $pin_x)}] right] \
-      [list [expr {abs($pin_y - [$macro yMin])}] bottom] \
-      [list [expr {abs([$macro yMax] - $pin_y)}] top]]
-    set side [lindex [lsort -real -index 0 $sides] 0 1]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {PLACED}} {
-        continue
-      }
-      set width  [[$inst getMaster] getWidth]
-      set height [[$inst getMaster] getHeight]
-      switch $side {
-        left   { set x [expr {[$macro xMin] - $pull - $width}]; set y [expr {$pin_y - $height / 2}] }
-        right  { set x [expr {[$macro xMax] + $pull}];          set y [expr {$pin_y - $height / 2}] }
-        bottom { set x [expr {$pin_x - $width / 2}];            set y [expr {[$macro yMin] - $pull - $height}] }
-        top    { set x [expr {$pin_x - $width / 2}];            set y [expr {[$macro yMax] + $pull}] }
-      }
-      set site [free_site $inst $x $y $side $macro]
-      lassign [$inst getLocation] old_x old_y
-      if {$site eq ""} {
-        puts [format "Macro pin %s/%s (%s side): no free site in front of it for %s, not moved" \
-          [[$macro_pin getInst] getName] [[$macro_pin getMTerm] getName] $side [$inst getName]]
-        continue
-      }
-      lassign $site x y orient
-      $inst setLocation $x $y
-      $inst setOrient $orient
-      puts [format "Macro pin %s/%s (%s side): %s moved from (%.3f, %.3f) to (%.3f, %.3f)" \
-        [[$macro_pin getInst] getName] [[$macro_pin getMTerm] getName] $side [$inst getName] \
-        [expr {double($old_x) / $dbu}] [expr {double($old_y) / $dbu}] \
-        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-      lappend moved $inst
-    }
-  }
-  return $moved
-}
+source $::env(FLOW_DIR)/route_procs.tcl
 
 global_route -start_incremental
 
@@ -394,6 +199,9 @@ if {$changed_count == 0} {
   puts "Pass $pass changed no cell: wires kept, no routing"
   check_antennas -report_file $report_dir/${out_stage}_antennas.rpt
   write_db $::env(BUILD_DIR)/$out_stage.odb
+  set status [open $::env(BUILD_DIR)/${out_stage}_route.status w]
+  puts $status "routed"
+  close $status
   exit
 }
 
@@ -418,25 +226,6 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 # Nets routed again
 # ----------------------------------------------------------------------------
-proc destroy_net_wires {nets} {
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-
-proc inst_nets {inst} {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      lappend nets $net
-    }
-  }
-  return $nets
-}
-
 set touched [dict create]
 foreach inst [$block getInsts] {
   if {[unchanged $inst]} continue
@@ -455,138 +244,17 @@ global_route -end_incremental -congestion_report_file $report_dir/${out_stage}_c
 grt::set_allow_congestion 0
 global_connect
 
-
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
-# The router can lose the access point of a pin on a net that the repair did not touch
-# (DRT-1231). In run 2026-12-22-route-3 it met three, each a scan flop's scan enable on an
-# untouched scan-enable net, and routing the nets of the changed cells' neighbours again did
-# not prevent it. The error's Tcl result holds only its code, so the router's messages are
-# copied into a string and every pin named there is read. The nets of those pins' cells lose
-# their wires, and the router runs again.
-#
-# The router can also end with shorts between a rerouted net and its neighbours' old wires:
-# on a trial of the hold pass on run 2026-12-22-route-5's database, 26 stayed through 60
-# iterations. Its iterations are therefore capped, and the signal nets that the report
-# names lose their wires for another attempt. Clock nets keep theirs.
-#
-# A violation between two nets at adjacent pins can come back on every attempt, since the
-# neighbours' wires hold the same tracks: in run 2026-12-23-route-9 one end-of-line keep-out
-# between two FIFO macro outputs on M4 stayed through three attempts. From each attempt on,
-# the signal nets of every pin within half a micron times the attempt number of a violation
-# lose their wires too.
-proc nets_near {boxes window} {
-  global block
-  set dbu [$block getDbUnitsPerMicron]
-  set nets [dict create]
-  foreach box $boxes {
-    lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
-    set margin [expr {round($window * $dbu)}]
-    set x0 [expr {$x0 - $margin}]
-    set y0 [expr {$y0 - $margin}]
-    set x1 [expr {$x1 + $margin}]
-    set y1 [expr {$y1 + $margin}]
-    foreach inst [$block getInsts] {
-      set bbox [$inst getBBox]
-      if {[$bbox xMax] < $x0 || [$bbox xMin] > $x1 || [$bbox yMax] < $y0 || [$bbox yMin] > $y1} {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
-          continue
-        }
-        lassign [$iterm getAvgXY] found x y
-        if {$found && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-          dict set nets $net 1
-        }
-      }
-    }
-  }
-  return [dict keys $nets]
-}
-
-set max_attempts 6
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route \
-      -output_drc           $report_dir/${out_stage}_drc.rpt \
-      -drc_report_iter_step 5 \
-      -droute_end_iter      24 \
-      -verbose              1
-  } message]
-  set router_log [utl::teeStringEnd]
-  if {!$failed} {
-    lassign [drc_nets $report_dir/${out_stage}_drc.rpt] violations names boxes
-    if {$violations == 0} {
-      break
-    }
-    set nets [nets_near $boxes [expr {0.5 * $attempt}]]
-    foreach name $names {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" && $net ni $nets} {
-        lappend nets $net
-      }
-    }
-    if {$attempt == $max_attempts || [llength $nets] == 0} {
-      # The routed state is kept for a look at the violations; no stage reads it.
-      write_db $::env(BUILD_DIR)/${out_stage}_failed.odb
-      error "detailed routing ended with $violations violations"
-    }
-    # From the second attempt on, loads under a macro pin that a violation names are
-    # moved out in front of it, as before the first attempt.
-    set pulled {}
-    if {$attempt >= 2} {
-      global_route -start_incremental
-      set pulled [pull_macro_loads $report_dir/${out_stage}_drc.rpt]
-      if {[llength $pulled] > 0} {
-        set locked {}
-        foreach inst [$block getInsts] {
-          if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $pulled} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-          }
-        }
-        detailed_placement
-        foreach inst $locked {
-          $inst setPlacementStatus PLACED
-        }
-        check_placement -verbose
-        foreach inst $pulled {
-          foreach net [inst_nets $inst] {
-            if {$net ni $nets} {
-              lappend nets $net
-            }
-          }
-        }
-      }
-    }
-    puts "Attempt $attempt: $violations violations, [llength $pulled] loads moved, routing again without the wires of [llength $nets] nets"
-    destroy_net_wires $nets
-    if {$attempt >= 2} {
-      grt::set_allow_congestion 1
-      global_route -end_incremental
-      grt::set_allow_congestion 0
-      global_connect
-    }
-    continue
-  }
-  set pins [lsort -unique [regexp -all -inline -- {Pin \S+ does not have access point} $router_log]]
-  if {$attempt == $max_attempts || [llength $pins] == 0} {
-    error $message
-  }
-  foreach line $pins {
-    set pin_name [lindex [split $line " "] 1]
-    set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL"} {
-      error "DRT-1231 names $pin_name, which the database does not hold"
-    }
-    puts "Attempt $attempt: routing again without the wires of [[$iterm getInst] getName]"
-    destroy_net_wires [inst_nets [$iterm getInst]]
-  }
-}
-
-check_antennas -report_file $report_dir/${out_stage}_antennas.rpt
-write_db $::env(BUILD_DIR)/$out_stage.odb
+# Each routing attempt runs in an openroad process of its own (route_attempt.tcl, driven
+# by route_attempts.sh). The detailed router reads the database only on its first call in a
+# process and keeps its own copy of the routing after that: the wires that the script
+# destroys between two calls stay in that copy, and so does the partial routing of a call
+# that stopped on DRT-1231. In run 2026-12-24-pin-channels-2 four such stops were followed
+# by 4,128 violations, which stayed through 20 iterations, and 4,130 again after the wires
+# of the 51,654 nets near them were destroyed in the database.
+write_db $::env(BUILD_DIR)/${out_stage}_route_in.odb
+set status [open $::env(BUILD_DIR)/${out_stage}_route.status w]
+puts $status "route 1"
+close $status
