@@ -196,3 +196,14 @@ and a whole ``signoff run`` (its whole run A).
      - 2 after detailed routing (FIFO keep-outs, as route-9); 4,130 in the first repair
        pass, stopped
      - 64% (global route)
+   * - 2026-12-24-pin-channels-3
+     - 20d5904 (main), on run pin-channels-2's routing
+     - both repair passes with one router process per attempt, final database, ECO rounds,
+       base views (compare and pin access pass); the ECO views' checks were lost with the
+       machine
+     - +9.2 (base, final, flow); +8.7 at 1.1765 ns (ECO revision, flow)
+     - 0
+     - +0.5 ps (FF, flow)
+     - 0 at both routings
+     - 2 after detailed routing; 0 after each repair pass
+     - not recorded
