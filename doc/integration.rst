@@ -795,12 +795,14 @@ The flow now sets routing blockages over the channels before global routing
 side, is blocked on the pin's layer and the layer above, but for each pin's own track on its
 own layer, through which the pin's net leaves the edge. On the pin's own layer the blockage is
 one wire width wide on every other track, since the detailed router spaces a wire from a wide
-blockage as from wide metal (72 nm on M4 to M7). The abstract leaves the blockages out. Until
-the views are made again from final databases routed so, the views of release 1.1 stand as
-described above: a chip router can reach each pin on its own layer from the die edge, and a via
-from the layer above onto a pin can meet a block wire there. On the detailed router's database
-of the new routing, before the repair passes (run 2026-12-24-pin-channels-2, Section 3), the
-same scripts found all 1,557 pins with an open channel, routed from the top without violation.
+blockage as from wide metal (72 nm on M4 to M7). The abstract leaves the blockages out. On
+the base's final database routed so (run 2026-12-24-pin-channels-3, Section 6), ``make
+views-pin-access`` passed: all 1,557 pins with an open channel, all routed from the top
+without violation; ``make views-compare`` passed there too, at every corner with 0.0 ps in
+every port group. The ECO revision's views of that routing have not been checked, and no
+release holds that routing yet, so the views of release 1.1 stand as described above: a chip
+router can reach each pin on its own layer from the die edge, and a via from the layer above
+onto a pin can meet a block wire there.
 
 The views are made by the targets in the following table. They take the final
 files of a revision as they are and never start the flow. A revision's final
@@ -838,10 +840,10 @@ release 1.0 (run 2026-12-23-release-1.0):
 
 * The Liberty views of release 1.0, one per corner, fail ``make
   views-compare`` on output hold and on the input checks, and its abstract has
-  no pin channels. The min and max views and the pin channels of Section 10
-  were checked only on a stand-in for the final databases, the clock-tree
-  database with placement parasitics (run 2026-12-23-hand-off-views). The
-  views must be made and checked again on the final databases.
+  no pin channels. Release 1.1's min and max views were made from its final
+  databases and pass ``make views-compare`` on both revisions (run
+  2026-12-24-release-1.1b, Section 4); its abstracts fail ``make
+  views-pin-access`` (Section 10).
 * ``make views-pin-access`` routes each pin on its own layer, with the block
   on the chip's tracks. A route from the layer above needs a wrong-way wire
   across the die edge, which the router does not make, so the channel on the
@@ -851,8 +853,8 @@ release 1.0 (run 2026-12-23-release-1.0):
   ``make views-pin-access`` fails on any within two tracks of a pin. Release
   1.1's final databases have such wires at 534 pins (Section 10). The
   routing blockages of Section 10 keep them out; the new routing was checked
-  on the detailed router's database alone (run 2026-12-24-pin-channels-2),
-  not yet on final databases.
+  on the base's final database of run 2026-12-24-pin-channels-3 and passed,
+  but not on the ECO revision's, and not in a release.
 * The min view takes its output transitions and the load dependence of its
   clock-to-output delays from the latest path to each output. Both views were
   compared with the block only without an output load.

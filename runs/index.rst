@@ -207,3 +207,14 @@ and a whole ``signoff run`` (its whole run A).
      - 0 at both routings
      - 2 after detailed routing; 0 after each repair pass
      - not recorded
+   * - 2026-12-25-release-1.2
+     - 20d5904, fresh clone, empty build folder on a new machine
+     - release run stopped in the second repair pass; every stage through the first pass met
+       the figures of runs pin-channels-2 and -3; pin-access probe of the fourth attempt's
+       input (every pin with an access point)
+     - not reached (final database)
+     - --
+     - not reached
+     - 0 at both routings
+     - 2 after detailed routing; 0 after the first repair pass
+     - not recorded

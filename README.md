@@ -137,26 +137,29 @@ its figure, cause and attempts. Neither revision is signed off.
   entry whose last pair was already read, which costs at most one more squash per refusal.
 - The protocol models check lists of at most 3 records; a 5-record model did not finish within
   its time limit.
-- Pin access in the abstract: `make views-pin-access` fails on both revisions of release 1.1.
-  Every pin routes from a top around the abstract without violation, but 534 of the 1,557 pins
+- Pin access in the abstract: `make views-pin-access` fails on both revisions of release 1.1:
+  every pin routes from a top around the abstract without violation, but 534 of the 1,557 pins
   have no open channel on their layer or the layer above, closed by wires of the block's own
-  port nets that run along the die edge (run 2026-12-24-release-1.1b, Section 4). Main now sets
-  routing blockages over the channels before global routing (`flow/pin_channels.tcl`), with
-  each pin's own track left open and, on the pin's own layer, one blockage of wire width on
-  every other track, since the detailed router spaces wires from a wide blockage as from wide
-  metal (72 nm on M4 to M7); the first version, with wide blockages, stood at 16 such spacing
-  violations after 20 iterations of a trial detailed route (run 2026-12-24-pin-channels-1).
-  The abstract leaves the blockages out (`flow/view_lef.tcl`). Main routed with them in run
-  2026-12-24-pin-channels-2: global routing without overflow, detailed routing down to the 2
-  end-of-line keep-outs at FIFO macro pins that route-9 also left, and the pin-access scripts
-  on that database found every pin open and routed (0 of 1,557 without an open channel). The
-  first repair pass on that database failed: after four DRT-1231 retries its routing stood at
-  4,130 violations (shorts and end-of-line keep-outs, most on M2 to M4, all over the die), and
-  a sixth attempt that routed the 51,654 nets near them again from nothing ended at the same
-  counts, so the cause lies in what the router does not move (the added cells or their access
-  points), not yet found (run 2026-12-24-pin-channels-2, Sections 4 and 5). No repaired or
-  final database, view or sign-off of the new routing exists, and the figures of this README
-  remain release 1.1's.
+  port nets that run along the die edge (run 2026-12-24-release-1.1b, Section 4). Main (commit
+  20d5904) sets routing blockages over the channels before global routing
+  (`flow/pin_channels.tcl`), with each pin's own track left open and, on the pin's own layer,
+  one blockage of wire width on every other track, since the detailed router spaces wires from
+  a wide blockage as from wide metal (72 nm on M4 to M7); the abstract leaves the blockages out
+  (`flow/view_lef.tcl`). Main routes each detailed-routing attempt of the repair passes and ECO
+  rounds in an openroad process of its own, since the detailed router reads the database only
+  on its first call in a process; in one process, the first repair pass on the new routing had
+  stood at 4,130 violations (run 2026-12-24-pin-channels-2). In run 2026-12-24-pin-channels-3
+  both repair passes routed without violation (the first after four DRT-1231 stops, the second
+  after one), the base's final database gave +9.2 ps setup at SS and +0.5 ps hold at FF on the
+  flow's timing, the ECO rounds +8.7 ps at 1.1765 ns with 289 Vt swaps, and on the base's views
+  `make views-compare` passed at every corner (0.0 ps in every port group) and
+  `make views-pin-access` passed (0 of 1,557 pins without an open channel, all routed without
+  violation). The ECO revision's view checks of that run were lost when its machine was shut
+  down. No `signoff run` of the new routing exists yet: the release run of commit 20d5904
+  (run 2026-12-25-release-1.2) was started on a new machine from an empty build folder and was
+  stopped in the second repair pass, after the first had routed without violation as in run
+  2026-12-24-pin-channels-3 (Section "Build time"). The figures of this README remain release
+  1.1's.
 
 Known weaknesses, not caught by a check:
 
@@ -176,6 +179,15 @@ Known weaknesses, not caught by a check:
   to -179.9 ps in release 1.1's base (-76.5 and -167.9 ps in the ECO revision), against -49 and
   -181 ps in release 1.0; its causes are named in `runs/2026-12-23-route-9.rst`, and no change
   of the tree or the placement was tried for it.
+- Detailed routing in the repair passes and ECO rounds can stop with DRT-1231 (a pin without
+  access point) on pins whose cell, neighbours and wires the pass did not change; why the
+  router loses their access points is not known. The attempt driver destroys the wires of the
+  named pin's nets and routes again in a new process, which costs an attempt each time (four
+  in the first pass of run 2026-12-24-pin-channels-3, 46 of its 69 minutes of routing), and a
+  pass fails after `ROUTE_MAX_ATTEMPTS` (6) attempts. The router's pin-access analysis alone,
+  run on the fourth attempt's input database, gave every signal pin an access point, the four
+  stopped pins among them (run 2026-12-25-release-1.2, Section 3), so a check by that analysis
+  before routing would not have foretold the stops.
 - The second repair pass splits a net only where its extracted slew misses at loads 40 um or
   more from the driver; a miss nearer the driver is left to repair_design, which places its
   buffers on its own estimate.
@@ -222,6 +234,21 @@ Status).
 
 `make clock-insertion` writes the insertion delay of each clock at each corner
 (`build/rtm/reports/6_clock_insertion_<corner>.txt`), as `doc/integration.rst` gives them.
+
+## Build time
+
+`make` of both revisions from an empty build folder takes longer than one working session on
+the current machine kind (15 cores of a 2.0 GHz Xeon, 47 GB). The stage times of run
+2026-12-25-release-1.2 (commit 20d5904, 4 threads, 12 for detailed routing and the repair
+passes) were: synthesis 70 s, floorplan, pins and grid 102 s, placement and its repair 902 s,
+scan 30 s, clock tree 789 s, global routing 1,838 s and detailed routing 6,429 s, 2.8 hours
+to the routed database, then 2.2 hours for the first repair pass (extraction 66 s, repair
+662 s, five routing attempts 7,173 s). Each stage met the figures of the earlier runs of the
+same flow, and took 1.35 to 1.85 times as long as there (detailed routing 3,911 s in run
+2026-12-24-pin-channels-2). At that ratio the second repair pass, the final stage, the ECO
+rounds and `make signoff` add about 3.5 hours. A stage runs again only when the content of
+its inputs or settings changes (its key in the build folder), so a build that is stopped
+resumes at the first stage without a result.
 
 ## Building and testing
 
