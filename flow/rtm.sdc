@@ -131,7 +131,15 @@ set mon_period [dict get $periods clk_mon]
 
 # Reset ports clear the reset synchronisers asynchronously and, in scan mode, drive the
 # domain resets directly. Their release is timed from the second synchroniser stage.
-set_max_delay $mon_period -ignore_clock_latency -from [get_ports {rst_mon_n rst_fab_n rst_apb_n}]
+# They are timed from their clock's edge, because rst_mon_n is asserted in step with
+# clk_mon: trc_ready, trp_empty, l2_req_valid and l2_rsp_ready follow its assertion
+# without a register. Each is bounded by the period of its own clock, or of clk_mon
+# where that is shorter, so an assertion reaches every flop of its domain before the
+# next edge of that domain's clock.
+foreach {clock reset} {clk_mon rst_mon_n clk_fab rst_fab_n clk_apb rst_apb_n} {
+  set reset_bound [expr {min([dict get $periods $clock], $mon_period)}]
+  set_max_delay $reset_bound -ignore_clock_latency -from [get_ports $reset]
+}
 set_false_path -hold -from [get_ports {rst_mon_n rst_fab_n rst_apb_n}]
 
 # APB request into the first stage of its monitor synchroniser
@@ -145,13 +153,15 @@ set apb_hold [get_cells {cfg_addr* cfg_write* cfg_wdata*}]
 set_max_delay $mon_period -ignore_clock_latency -from $apb_hold -to [get_clocks clk_mon]
 set_false_path -hold -from $apb_hold -to [get_clocks clk_mon]
 
-# Acknowledge and monitor reset state into the first stages of their APB synchronisers
+# Acknowledge and monitor reset state into the first stages of their APB synchronisers.
+# No reset clears the acknowledge, so it falls only after the request falls.
 set apb_sync [get_pins {u_apb.u_ack_sync.meta*/D u_apb.u_mon_rst_sync.meta*/D}]
 set_max_delay $mon_period -ignore_clock_latency -from [get_clocks clk_mon] -to $apb_sync
 set_false_path -hold -from [get_clocks clk_mon] -to $apb_sync
 
 # Monitor read data and error into the APB read register. They load at the edge that raises
-# the acknowledge and stay until the request falls, two APB edges after the acknowledge.
+# the acknowledge, by an access or, in monitor reset, a refusal, and stay until the request
+# falls, two APB edges after the acknowledge; no reset changes them or the acknowledge.
 set mon_hold [get_cells {cfg_rdata* cfg_error*}]
 set_max_delay $mon_period -ignore_clock_latency -from $mon_hold -to [get_clocks clk_apb]
 set_false_path -hold -from $mon_hold -to [get_clocks clk_apb]

@@ -83,11 +83,9 @@ module rtm_apb (
       ready <= 1'b0;
       error <= 1'b0;
     end else if (request) begin
-      if (!mon_ready) begin
-        request <= 1'b0;
-        ready   <= 1'b1;
-        error   <= 1'b1;
-      end else if (ack_sync) begin
+      // A request in flight ends only on the monitor's acknowledge, which
+      // answers in monitor reset too
+      if (ack_sync) begin
         request <= 1'b0;
         ready   <= 1'b1;
         error   <= cfg_error;
@@ -114,9 +112,9 @@ module rtm_apb (
 
   // Read data
   always_ff @(posedge clk) begin
-    if (request && mon_ready && ack_sync) begin
+    if (request && ack_sync) begin
       apb_prdata <= cfg_rdata;
-    end else if (!ready && !mon_ready && (request || apb_psel)) begin
+    end else if (!ready && !request && apb_psel && !mon_ready) begin
       apb_prdata <= 32'd0;
     end
   end

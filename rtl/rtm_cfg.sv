@@ -60,7 +60,7 @@ module rtm_cfg
   // Request handshake
   // --------------------------------------------------------------------------
   logic req_sync;
-  logic seen_low;
+  logic decide;
   logic access;
   logic refuse;
 
@@ -70,10 +70,15 @@ module rtm_cfg
     .q   (req_sync)
   );
 
-  // After a monitor reset a request that is already high is refused, because
-  // its address and data may have been sampled before the reset.
-  assign access = req_sync & ~cfg_ack & seen_low;
-  assign refuse = req_sync & ~cfg_ack & ~seen_low;
+  // The handshake answers in and out of monitor reset. A request is decided
+  // once, at the edge that first finds it high with the acknowledge low: out of
+  // reset by an access, in reset by a refusal with an error. No reset clears the
+  // acknowledge, read data or error of that decision, so the completer ends
+  // every request on the monitor's own acknowledge, and what it takes stays
+  // until the request falls.
+  assign decide = req_sync & ~cfg_ack;
+  assign access = decide & rst_n;
+  assign refuse = decide & ~rst_n;
 
   // --------------------------------------------------------------------------
   // Address decode
@@ -241,19 +246,13 @@ module rtm_cfg
   // --------------------------------------------------------------------------
   // Acknowledge
   // --------------------------------------------------------------------------
+  // No reset: with the request held low by the APB reset, the acknowledge
+  // settles low within three monitor edges.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cfg_ack  <= 1'b0;
-      seen_low <= 1'b0;
-    end else begin
-      if (access || refuse) begin
-        cfg_ack <= 1'b1;
-      end else if (!req_sync) begin
-        cfg_ack <= 1'b0;
-      end
-      if (!req_sync) begin
-        seen_low <= 1'b1;
-      end
+    if (decide) begin
+      cfg_ack <= 1'b1;
+    end else if (!req_sync) begin
+      cfg_ack <= 1'b0;
     end
   end
 

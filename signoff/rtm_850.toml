@@ -18,6 +18,8 @@ gds   = "build/rtm_850/6_final.gds"
 [frozen]
 start = "build/rtm/6_final.odb"
 keep  = ["logic", "pins", "outline", "clock_tree"]
+# Supply-only layers: signals end on M7, so V7 to M9 carry the grid alone
+layers = ["V7", "M8", "V8", "M9"]
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -72,7 +74,7 @@ reason = "the acknowledge enters clk_apb through two flops and is held until the
 scheme = "synchroniser"
 from   = ["u_rst_sync_mon.stage[1]"]
 to     = ["u_apb.u_mon_rst_sync.meta"]
-reason = "the monitor reset state enters clk_apb through two flops, so the completer ends an access with an error while the monitor is in reset"
+reason = "the monitor reset state enters clk_apb through two flops, so the completer ends an access that begins while the monitor is in reset with an error, without a request"
 
 [[crossing]]
 scheme = "qualified"
@@ -83,7 +85,7 @@ reason = "the APB hold registers load at the edge that raises the request and st
 scheme = "qualified"
 from   = ["cfg_rdata", "cfg_error"]
 to     = ["apb_prdata", "u_apb.error"]
-reason = "the monitor read data and error load at the edge that raises the acknowledge and stay until the request falls, and clk_apb takes them only behind the acknowledge synchroniser"
+reason = "the monitor read data and error load at the edge that raises the acknowledge, by an access or in monitor reset by a refusal, and no reset changes them or the acknowledge, so they stay until the request falls; clk_apb takes them only behind the acknowledge synchroniser"
 
 # ----------------------------------------------------------------------------
 # Netlist structure
