@@ -464,8 +464,10 @@ The minimum input and output delays are zero, with a hold uncertainty of
 10,000 ps, with 300 ps of setup uncertainty. Every input, clock pins included,
 is timed as driven by a BUFx2_ASAP7_75t_R, and every output drives 5 fF. The
 reset pins have an input delay of zero against the mean arrival of their own
-clock, and their paths are bounded by one ``clk_mon`` period (1219.5 ps, or
-1176.5 ps in the ECO revision) without clock latency and without a hold check.
+clock, and their paths are bounded without clock latency and without a hold
+check, each by the period of its own clock or of ``clk_mon`` where that is
+shorter: ``rst_mon_n`` and ``rst_apb_n`` by 1219.5 ps (1176.5 ps in the ECO
+revision) and ``rst_fab_n`` by 1000.0 ps.
 
 The port registers of each clock lie close to the mean arrival. At the slow
 corner the one farthest from the mean arrival is 30.4 ps away for
@@ -477,9 +479,13 @@ bar of 5% of the period or 30 ps, whichever is larger.
 =========
 
 The chip provides the resets in the following table. Each is active low and
-may be asserted asynchronously, at any time and alone. The block synchronizes
-each release with two flops of the clock concerned, so the chip needs no
-synchronizer of its own. A release must be free of glitches.
+may be asserted alone. ``rst_mon_n`` must be asserted in step
+with ``clk_mon`` as it reaches the block, because ``trc_ready``, ``trp_empty``,
+``l2_req_valid`` and ``l2_rsp_ready`` follow its assertion without a register.
+``rst_fab_n`` and ``rst_apb_n`` may be asserted at any time. The block
+synchronizes each release with two flops of the clock concerned, so the chip
+needs no synchronizer of its own for a release. A release must be free of
+glitches.
 
 .. list-table::
    :header-rows: 1
@@ -743,7 +749,7 @@ chip. The Liberty views are written from the SDC without
 ``set_driving_cell`` and without the output load, because the timing model
 counts the driving cell of a clock pin into every arc and the output load into
 every clock-to-output arc. They also leave out the reset ports' bound of
-Section 5, which ignores clock latency and would become a setup arc that
+Section 4, which ignores clock latency and would become a setup arc that
 credits the block's clock tree. The constraint views keep all three, with the
 output load of Section 4.
 

@@ -51,37 +51,37 @@ specification, Section 11.
      - 1
      -
      -
-     - monitor clock, 820 MHz (850 MHz in the ECO revision)
+     - monitor clock, 820 MHz (850 MHz in the ECO revision), which may stop while ``STATUS`` reads 0x0000_0001 and no APB transfer is in flight
    * - ``clk_fab``
      - in
      - 1
      -
      -
-     - ring clock, 1.0 GHz
+     - ring clock, 1.0 GHz, which may stop at any time
    * - ``clk_apb``
      - in
      - 1
      -
      -
-     - APB clock, 200 MHz
+     - APB clock, 200 MHz, which may stop between APB transfers
    * - ``rst_mon_n``
      - in
      - 1
-     - async
+     - ``clk_mon``
      -
-     - monitor reset, active low, asserted asynchronously, released through a synchronizer
+     - monitor reset, active low, asserted in step with ``clk_mon``, released through a synchronizer
    * - ``rst_fab_n``
      - in
      - 1
      - async
      -
-     - ring reset, as above
+     - ring reset, active low, asserted asynchronously, released through a synchronizer
    * - ``rst_apb_n``
      - in
      - 1
      - async
      -
-     - APB reset, as above
+     - APB reset, as ``rst_fab_n``
    * - ``trc_valid``
      - in
      - 2
@@ -612,7 +612,8 @@ in a cycle in which ``trp_trap`` is high, including the cycle in which
 ``trp_pack`` is sampled. Each failing record is thus either reported or
 counted, exactly once.
 
-A failing record that hits without a bank conflict, accepted at E0 while
+A failing record without a lookup, or one that hits without a bank conflict,
+accepted at E0 while
 ``trp_trap`` is low and no older record is left in the block, raises
 ``trp_trap`` after E9, which is 9 cycles. A record that waited for a miss is
 checked when it replays, so its trap may come after traps of younger records.
@@ -621,7 +622,8 @@ This order is free.
 5.2 Acknowledge
 ---------------
 
-A held record is acknowledged once it and every older record have completed.
+A held record is acknowledged once every record of its pair and every older
+record have completed.
 A record completes when it leaves execute without parking, or when it is
 replayed after a miss. ``trp_ack`` gives the number of held records
 acknowledged at the last edge (0, 1 or 2). Acknowledges come in program order,
@@ -639,7 +641,9 @@ E0. The core therefore samples ``trp_empty`` for a pair only from edge E1 on.
 The acknowledge of every held record appears no later than the cycle in which
 ``trp_empty`` rises, and ``trp_ack`` is zero in every later cycle while
 ``trp_empty`` stays high. ``trp_empty`` does not wait for write-backs and
-fills that have no record left (``STATUS`` shows busy entries).
+fills that have no record left (``STATUS`` shows busy entries). A failing
+record's trap, if it is reported, is visible on ``trp_trap`` no later than the
+cycle in which ``trp_empty`` rises.
 
 
 6. L2 port
@@ -773,7 +777,8 @@ fields read as zero, and writes to them have no effect.
 The access types are these. RO registers can be read, and a write to them
 ends with an error and changes nothing. RW registers can be read and written.
 RC registers are 32-bit counters that wrap, and any write clears one without
-an error, whatever the data. ``STATUS`` reads 0x0000_0001 after a monitor
+an error, whatever the data. A read leaves an RC counter unchanged.
+``STATUS`` reads 0x0000_0001 after a monitor
 reset. Every record is counted in ``RECORDS`` once, when it completes. All
 other addresses are unmapped, and an access to them ends with an error, changes
 nothing and reads 0.
@@ -799,7 +804,8 @@ that ends with an error changes no register.
 9. Resets
 =========
 
-Each reset can be asserted alone, at any time, and in the middle of traffic.
+Each reset can be asserted alone, at any time (``rst_mon_n`` at a ``clk_mon``
+edge), and in the middle of traffic.
 The following table gives the ports' behaviour while each reset is asserted.
 No port accepts a transfer while the logic behind it is in reset.
 
@@ -848,7 +854,8 @@ No port accepts a transfer while the logic behind it is in reset.
      - unaffected
      - zero from the first ``clk_fab`` edge
 
-A monitor reset returns every register to its reset value and empties the
+A monitor reset returns every register to its reset value, clears every
+shadow tag register to 8'h00 and empties the
 skid buffer, the FIFO, the pipeline, the cache and the miss queue. Records and
 requests in flight are discarded, and a pending trap is withdrawn. Because
 ``trp_empty`` is high, the core releases any commit that it holds. The L2 is
@@ -857,22 +864,26 @@ reset by the same reset (Section 11), so no response outlives it.
 ``rst_mon_n`` is released, and a pair offered while it is high is accepted as
 usual, including in the first such cycle.
 
-An APB access that starts or waits while the monitor is in reset ends with
-``apb_pslverr`` as soon as the synchronized reset state reaches the APB side.
-An access whose setup phase begins at or after the fourth ``clk_apb`` edge
-after ``rst_mon_n`` is released completes normally. An earlier one ends with an
-error and no change, or completes normally, and never waits indefinitely. When
-the monitor reset is too short to reach the APB side, the monitor answers a
-request that is already high after the reset with an error, and changes
-nothing.
+An APB access that starts while the synchronized monitor reset state shows
+the monitor in reset ends with ``apb_pslverr`` without reaching the monitor.
+Any other access is decided once, by the monitor, when it first finds the
+request: out of reset it is carried out, and in reset it is refused with an
+error and no change. The completer ends the access only on that decision, with
+its read data and error, whatever resets the monitor meets meanwhile. An
+access whose setup phase begins at or after the fourth ``clk_apb`` edge after
+``rst_mon_n`` is released completes normally. An earlier one ends with an
+error and no change, or completes normally, and never waits indefinitely. An
+access carried out before a monitor reset keeps its effect until the reset
+returns the register to its reset value.
 
 An APB reset returns the completer to idle. An access in flight has either
 taken effect in full or not at all. An access that starts in the first cycle
 after ``rst_apb_n`` is released completes normally, after at least three wait
 states.
 
-A ring reset clears both stages to zero, and the value at ``fab_ring_in`` is
-not captured until the reset is released. The flits in the two stages at the
+A ring reset clears both stages to zero. The value at ``fab_ring_in`` is not
+captured until the reset is released, and it is captured at every ``clk_fab``
+edge from the fourth after the release on. The flits in the two stages at the
 assertion are lost.
 
 

@@ -43,7 +43,7 @@ coherent ring run on ``clk_fab``, and the APB configuration port runs on
    * - Library and sign-off corner
      - ASAP7, SS, 0.63 V, 100 C, 5% OCV (hold also at FF)
    * - Peak throughput
-     - 2 records a cycle
+     - 2 records a cycle, on pairs without a store, tag write, miss or bank conflict
    * - Sustained throughput
      - at least 1.6 records a cycle on the workload of Section 6
    * - Record accepted to trap
@@ -1352,12 +1352,12 @@ A reset of one domain alone does the following:
 * ``rst_mon_n`` returns the skid buffer, the FIFO pointers, the pipeline, the
   cache valid and LRU bits, the store buffers, the miss queue entry states and
   counts, the pool slot valid bits and used count, the replay sequencer, the
-  scoreboard, the trap state, the counters and the configuration to their reset
-  values. The records in the pool slots, their tags and the line buffers are
+  scoreboard, the trap state, the counters, the configuration and the shadow
+  tag registers (to 8'h00) to their reset values. The records in the pool slots, their tags and the line buffers are
   payload and have no reset.
   Every class is then ignored. The trace and L2 ports accept nothing,
-  ``trp_empty`` is high, and a pending trap is withdrawn. APB accesses end with
-  an error.
+  ``trp_empty`` is high, and a pending trap is withdrawn. APB accesses that
+  reach the monitor while it is in reset are refused with an error.
 * ``rst_apb_n`` returns the APB completer to idle and drops its request. The
   completer raises no new request until the monitor side's acknowledge is low,
   so a half-done handshake finishes cleanly.
@@ -1372,13 +1372,17 @@ The APB completer passes each access to the configuration registers on
 acknowledge each cross through a two-flop synchronizer (``rtm_sync``). The
 address, data and write registers behind the request have no reset, so they
 stay stable while the monitor side may still sample them, even across an APB
-reset. The monitor's read data and error are held stable while its
-acknowledge is high. The monitor domain's reset state also crosses into
-``clk_apb`` through an ``rtm_sync``, so the completer can end an access with an
-error while the monitor is in reset. After a monitor reset, a request that is
-already high is answered with an error acknowledge and no register change,
-which covers a reset too short for the APB side to see. No other signal crosses
-a domain.
+reset. The monitor side decides each request once, at the first edge that
+finds it high with the acknowledge low: out of reset by an access, in reset by
+a refusal with an error and no change. It raises the acknowledge with the read
+data and error of that decision, and no reset clears the three, so they stay
+stable until the request falls. The completer ends a request only on this
+acknowledge, so both sides agree on every request for a monitor reset of any
+length and at any time. At power-up the APB reset holds the request low, so
+the acknowledge is low within three monitor edges. The monitor
+domain's reset state also crosses into ``clk_apb`` through an ``rtm_sync``, so
+the completer ends an access that starts while the monitor is in reset with an
+error, without raising a request. No other signal crosses a domain.
 
 
 8. Test
