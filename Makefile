@@ -259,6 +259,7 @@ ci-function:
 	  --out build/signoff/ci-function
 
 ci-layout: ci-flow xcheck
+	bash tests/flow/eco_frozen_test.sh $(BUILD_DIR)/3_1_global_place.odb
 	$(MAKE) ci-early
 
 ci-early:
@@ -289,6 +290,7 @@ signoff: $(BUILD_DIR)/6_final.odb $(ECO_DIR)/6_final.odb
 	$(PYTHON) $(FLOW_DIR)/signoff_summary.py $(SIGNOFF_ECO_OUT)/report.json > $(ECO_DIR)/reports/signoff_summary.txt || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_DIR)/6_final.v SCAN_DIR=$(ECO_DIR)/scan_shift || status=1; \
 	$(MAKE) eco-budget || status=1; \
+	$(MAKE) eco-frozen || status=1; \
 	MON_PERIOD_PS=$(ECO_PERIOD_PS) $(MAKE) layout-checks LAYOUT_DIR=$(ECO_DIR) || status=1; \
 	exit $$status
 

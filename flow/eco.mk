@@ -24,7 +24,7 @@ FINAL_INPUTS_ECO = $(FLOW_DIR)/final.tcl $(FLOW_DIR)/gds.py $(FLOW_DIR)/final.mk
 
 ECO_ENV = env BUILD_DIR=$(ECO_DIR) ECO_DIR=$(ECO_DIR) ECO_SCRIPTS=$(ECO_SCRIPTS) MON_PERIOD_PS=$(ECO_PERIOD_PS)
 
-.PHONY: eco eco-budget
+.PHONY: eco eco-budget eco-frozen
 
 # $(call eco_key,NAME,FILES,SETTINGS) rewrites ECO_DIR/NAME.key only when its hash changes, so
 # that a stage reruns when the text of its inputs changes and never for a date.
@@ -89,3 +89,7 @@ eco: $(ECO_DIR)/6_final.odb
 eco-budget: $(ECO_DIR)/6_final.odb
 	CHECK_DB=$(ECO_DIR)/6_final.odb ECO_BASE_DB=$(BUILD_DIR)/6_final.odb \
 	  $(OPENROAD) $(FLOW_DIR)/checks/eco_budget.tcl | tee $(ECO_DIR)/reports/eco_budget.txt
+
+eco-frozen: $(ECO_DIR)/6_final.odb
+	CHECK_DB=$(ECO_DIR)/6_final.odb ECO_BASE_DB=$(BUILD_DIR)/6_final.odb \
+	  $(OPENROAD) $(FLOW_DIR)/checks/eco_frozen.tcl | tee $(ECO_DIR)/reports/eco_frozen.txt
