@@ -1610,6 +1610,129 @@ module rtm_tb;
     join
   endtask
 
+  // Phase of clk_apb against clk_mon
+  real mon_edge_ns = 0.0;
+
+  always @(posedge clk_mon) begin
+    mon_edge_ns = $realtime;
+  end
+
+  // Return just after a clk_apb edge, so that the next edge falls at the given
+  // fraction of a clk_mon period. The two clocks slip by 0.12 ns a clk_apb cycle
+  // at the stated periods, so a window of 0.15 ns is met within 11 cycles.
+  task automatic align_apb_to_mon(input real fraction);
+    real lead_ns;
+    for (int n = 0; n < 64; n++) begin
+      @(posedge clk_apb);
+      #0.01;
+      lead_ns = $realtime + 4.99 - mon_edge_ns;
+      lead_ns = lead_ns - period_ns * $floor(lead_ns / period_ns);
+      if (lead_ns >= fraction * period_ns && lead_ns < fraction * period_ns + 0.15) begin
+        break;
+      end
+    end
+  endtask
+
+  // Write to TAG_BASE_LO with a two-cycle monitor reset swept across its setup
+  // cycle and two access cycles. The reset always clears the register, so after
+  // an error it must read 0, and after a normal end 0 or the written value. A
+  // reset that starts before the request can pass the two-flop synchronizer
+  // leaves only the written value. The 5 ps offset keeps reset edges off every
+  // clock edge, where the port checks would race the reset synchronizer.
+  task automatic write_across_short_reset();
+    logic [31:0] base;
+    logic [31:0] shift;
+    bit          err;
+    bit          aborted;
+    real         done_ns;
+    real         reset_ns;
+    real         offset_ns;
+    int          refused;
+    int          written;
+
+    wait_idle();
+    refused = 0;
+    written = 0;
+    for (int phase = 0; phase < 3; phase++) begin
+      for (int step = 0; step < 57; step++) begin
+        offset_ns = 0.005 + 0.25 * step;
+        apb_write(RegTagShift, 32'h5);
+        apb_write(RegTagBaseLo, 32'h0000_1234);
+        align_apb_to_mon(phase / 3.0);
+        apb_with_reset(0, 1'b1, RegTagBaseLo, 32'hA500_0000, offset_ns, 2.44, err, aborted, done_ns,
+                       reset_ns);
+        apb_read(RegTagBaseLo, base);
+        apb_read(RegTagShift, shift);
+        if (aborted) begin
+          mismatch($sformatf("write with a reset %0.3f ns after its setup edge never completed", offset_ns));
+        end
+        if (shift !== 32'h2) begin
+          mismatch($sformatf("reset %0.3f ns after the setup edge of a write left TAG_SHIFT at %h", offset_ns, shift));
+        end
+        if (err && base !== 32'h0) begin
+          mismatch($sformatf("write with a reset %0.3f ns after its setup edge, phase %0d, ended with pslverr, yet TAG_BASE_LO reads %h",
+                             offset_ns, phase, base));
+        end
+        if (!err && base !== 32'hA500_0000 && (base !== 32'h0 || offset_ns < 5.0 + 2.0 * period_ns)) begin
+          mismatch($sformatf("write with a reset %0.3f ns after its setup edge, phase %0d, left TAG_BASE_LO at %h",
+                             offset_ns, phase, base));
+        end
+        refused += int'(err);
+        written += int'(!err && base === 32'hA500_0000);
+      end
+    end
+    $display("write across a short monitor reset: %0d of 171 ended with pslverr, %0d took effect", refused, written);
+    if (refused == 0 || written == 0) begin
+      mismatch("write across a short monitor reset: the sweep missed an outcome");
+    end
+    set_tag_map(40'h0, 3'd2);
+  endtask
+
+  // Read of TAG_SHIFT with a 1 ns monitor reset swept from its second access
+  // cycle to its end, across the edges at which the acknowledge crosses
+  task automatic read_across_short_reset();
+    logic [31:0] value;
+    bit          err;
+    bit          aborted;
+    real         offset_ns;
+    int          refused;
+
+    wait_idle();
+    refused = 0;
+    for (int phase = 0; phase < 3; phase++) begin
+      for (int step = 0; step < 57; step++) begin
+        offset_ns = 6.005 + 0.25 * step;
+        apb_write(RegTagShift, 32'h5);
+        align_apb_to_mon(phase / 3.0);
+        fork
+          apb_transfer(1'b0, RegTagShift, '0, value, err, aborted);
+          begin
+            @(posedge clk_apb);
+            #(offset_ns);
+            rst_mon_n = 1'b0;
+            #1.0;
+            rst_mon_n = 1'b1;
+          end
+        join
+        if (aborted) begin
+          mismatch($sformatf("read with a reset %0.3f ns after its setup edge never completed", offset_ns));
+        end else if (err && value !== 32'h0) begin
+          mismatch($sformatf("read with a reset %0.3f ns after its setup edge, phase %0d: pslverr with data %h",
+                             offset_ns, phase, value));
+        end else if (!err && value !== 32'h2 && (value !== 32'h5 || offset_ns < 5.0 + 2.0 * period_ns)) begin
+          mismatch($sformatf("read with a reset %0.3f ns after its setup edge, phase %0d: TAG_SHIFT %h",
+                             offset_ns, phase, value));
+        end
+        refused += int'(err);
+      end
+    end
+    $display("read across a short monitor reset: %0d of 171 ended with pslverr", refused);
+    if (refused == 0 || refused == 171) begin
+      mismatch("read across a short monitor reset: the sweep missed an outcome");
+    end
+    set_tag_map(40'h0, 3'd2);
+  endtask
+
   // Background records that the model checks while a reset hits elsewhere
   task automatic background_traffic(input int pairs, input logic [39:0] lines [$]);
     for (int i = 0; i < pairs; i++) begin
@@ -1727,6 +1850,10 @@ module rtm_tb;
     if (errors_seen == 0) begin
       mismatch("no access waiting across a short monitor reset ended with pslverr");
     end
+
+    // Short resets swept across one write and one read
+    write_across_short_reset();
+    read_across_short_reset();
 
     // Mid-traffic resets at random points, with traffic right after the release
     for (int i = 0; i < 3; i++) begin
