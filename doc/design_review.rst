@@ -222,7 +222,7 @@ rule that it covers broken.
    * - P10
      - Widths were given for 16 slots and 4 entries only, the cell table predates the pool, and Section 6 gave about 210 misses in one place and 215 in others.
      - text
-     - Section 5.2 gives the widths in terms of ``ParkSlots`` and ``MQ_ENTRIES``, with ``ParkSlots`` at 16 for every entry count. Section 5.11 says that its counts predate the pool, and Section 6 gives 215 misses throughout.
+     - Section 5.2 gives the widths in terms of ``ParkSlots`` and ``MQ_ENTRIES``, with ``ParkSlots`` at 16 for every entry count. Section 5.11 says that its counts predate the pool, and Section 6 names the stream of each figure (215 misses on the earlier stream, exactly 2% of the lookups for the figure of record).
      - not tested, editorial
 
 The review's findings R1 to R10 are P1 to P10 here, since R1 to R10 already

@@ -975,10 +975,22 @@ entries reach, and with the following exceptions:
 Throughput is measured by the testbench's sustained workload. The core model
 offers two records every cycle, all classes forwarded with policy 2. Of the
 records, 25% are loads and 15% are stores. Half of the loaded registers are
-read within the next four records. 2% of the lookups miss, and a quarter of
-the victims are dirty. The L2 model accepts one request a cycle and answers 20
-cycles after accepting it. The stream holds 31,200 records, and the measured
-window holds 215 misses.
+read within the next four records. Exactly 2% of the lookups, rounded, go to
+a new line at places drawn at random over the stream, and a quarter of the
+victims are dirty. The L2 model accepts one request a cycle and answers 20
+cycles after accepting it. The stream holds 31,200 records, of which 12,388
+are lookups and 248 go to a new line at seed 1.
+
+The records draw their register numbers at random from 1 to 47. Unions make up
+30% of the records, and copies, immediates and checks 10% each, so 60% have no
+lookup. Tag writes are 2% of the records, among the 15% that store. Lookups
+use sets 0 to 15 of the four banks, but stores and tag writes that hit use only
+sets 0, 4, 8 and 12, and a new line may fall in any of the 16 sets.
+
+The estimate and the attempts below were measured on an earlier stream that
+sent each lookup to a new line with a chance of 2%, which at seed 1 met 215
+misses (1.72% of the lookups). Their figures compare with one another, and the
+figure of record at the end of this section is measured at exactly 2%.
 
 The plan estimate adds the cycles that each record costs beyond the peak of
 two a cycle. It was made for private lists of four parked records per entry,
@@ -1164,8 +1176,8 @@ The figures come from the workload run (``+test=workload``, seed 1), on the
 RTL of this change for the pool and on the RTL before it for the lists. The
 pool of 64 slots was a copy of the RTL with ``ParkSlots`` changed.
 
-The requirement of 1.6 records a cycle is still not met. The bench figure is
-1,515 records per 1,000 cycles, and decode holds a re-read record in 2,108 of
+The requirement of 1.6 records a cycle is still not met. On the earlier stream
+the bench figure is 1,515 records per 1,000 cycles, and decode holds a re-read record in 2,108 of
 20,584 cycles. Of the 145 squashes, 62 are stores or tag writes with a
 pending register, 56 are records under a woken entry, 20 are lane-1 records
 behind a parking lane 0, 6 are refused parks and 1 is a second allocation in
@@ -1310,6 +1322,66 @@ change can be used with the ECO's 4% budget. The changed RTL, its
 specification, directed tests (``+test=parked_stores`` and
 ``+test=parked_rules``) and the pipeline model are kept on the branch
 ``throughput-5`` of the repository.
+
+The figure of record is measured on the stream described at the start of this
+section, with exactly 2% of the lookups going to a new line, at
+``MQ_ENTRIES`` = 4. The figures at eight seeds (``+seed=N``, where sign-off
+runs seed 1) are listed in the following table. ``MISSES`` can count a few
+more misses than new lines, when a line is missed twice or a warmed line has
+already been evicted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Seed
+     - Lookups
+     - New lines
+     - ``MISSES``
+     - Records per 1,000 cycles
+   * - 1
+     - 12,388
+     - 248
+     - 248
+     - 1,491
+   * - 2
+     - 12,504
+     - 250
+     - 251
+     - 1,515
+   * - 3
+     - 12,493
+     - 250
+     - 254
+     - 1,490
+   * - 4
+     - 12,408
+     - 248
+     - 249
+     - 1,500
+   * - 5
+     - 12,423
+     - 248
+     - 248
+     - 1,507
+   * - 6
+     - 12,425
+     - 249
+     - 250
+     - 1,487
+   * - 7
+     - 12,529
+     - 251
+     - 251
+     - 1,509
+   * - 8
+     - 12,471
+     - 249
+     - 251
+     - 1,496
+
+The mean is 1,499 records per 1,000 cycles. The requirement of 1.6 records a
+cycle is not met, and the figure of 1,491 at seed 1 stands as an open item.
 
 
 7. Clocks, resets and crossings

@@ -218,3 +218,13 @@ and a whole ``signoff run`` (its whole run A).
      - 0 at both routings
      - 2 after detailed routing; 0 after the first repair pass
      - not recorded
+   * - 2026-12-25-workload
+     - 4c2b533 (RTL) with the bench of this run
+     - bench only: the sustained workload with exactly 2% of the lookups to a new line, eight
+       seeds (1,491 at seed 1, mean 1,499)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --

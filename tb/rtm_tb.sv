@@ -2020,9 +2020,15 @@ module rtm_tb;
     int          rd;
     int          rs1;
     int          rs2;
+    int          kinds [$];
     int          lookups;
+    int          needed;
+    int          unplaced;
+    logic        miss;
     int          fresh;
     int          misses;
+    int          placed;
+    int          counted;
     int          writebacks;
     int          squashes;
     int          stalls;
@@ -2051,21 +2057,44 @@ module rtm_tb;
       end
     end
     wait_idle();
+
+    // The warm-up can leave the second line of a set the most recent, while
+    // resident takes the first. A hit on the first line puts the cache in
+    // resident's order, so that the stream's hits find their lines.
+    for (bank = 0; bank < 4; bank++) begin
+      for (set = 0; set < 16; set += 2) begin
+        bench.push(bench.r_load(50, bench.tag_byte(tag, set, bank)),
+                   bench.r_load(51, bench.tag_byte(tag, set + 1, bank)));
+      end
+    end
+    wait_idle();
     tag = 3000;
 
-    // The stream: 25% loads, 15% stores, 2% of lookups to a new line, and
-    // long enough for about 200 misses
+    // The stream: 25% loads, 15% stores, and long enough for about 250 misses
     lookups = 0;
-    fresh   = 0;
     for (int i = 0; i < 31200; i++) begin
-      roll = $urandom_range(99);
+      kinds.push_back($urandom_range(99));
+      if (kinds[i] < 40) begin
+        lookups++;
+      end
+    end
+
+    // Exactly 2% of the lookups, rounded, go to a new line. A lookup takes a
+    // miss with the chance misses left over lookups left, so that every
+    // placement of the misses is equally likely.
+    needed   = (2 * lookups + 50) / 100;
+    unplaced = lookups;
+    fresh    = 0;
+    for (int i = 0; i < kinds.size(); i++) begin
+      roll = kinds[i];
       rd   = $urandom_range(1, 47);
       rs1  = $urandom_range(1, 47);
       rs2  = $urandom_range(1, 47);
       if (roll < 40) begin
         bank = $urandom_range(3);
-        lookups++;
-        if ($urandom_range(999) < 20) begin
+        miss = $urandom_range(unplaced - 1) < needed - fresh;
+        unplaced--;
+        if (miss) begin
           set = $urandom_range(15);
           fresh++;
           resident[bank][set][1] = resident[bank][set][0];
@@ -2117,6 +2146,9 @@ module rtm_tb;
       end
       stream.push_back(r);
     end
+    if (fresh != needed) begin
+      mismatch($sformatf("workload: %0d new lines placed, %0d wanted", fresh, needed));
+    end
 
     wait_idle();
     apb_write(RegMisses, 32'h0);
@@ -2136,6 +2168,13 @@ module rtm_tb;
     $display("workload: %0d records in %0d cycles, %0d lookups, %0d new lines, %0d misses, %0d write-backs, %0d squashes",
              stop_records - start_records, stop_cycle - start_cycle, lookups, fresh, misses, writebacks, squashes);
     $display("workload: %0d cycles with a pair offered and not accepted", stall_edges - stalls);
+    if (misses < fresh) begin
+      mismatch($sformatf("workload: %0d misses counted, %0d new lines", misses, fresh));
+    end
+    placed  = (fresh * 10000 + lookups / 2) / lookups;
+    counted = (misses * 10000 + lookups / 2) / lookups;
+    $display("workload: %0d lookups, %0d to a new line (%0d.%02d%%), %0d misses counted (%0d.%02d%%)",
+             lookups, fresh, placed / 100, placed % 100, misses, counted / 100, counted % 100);
     $display("FIGURE records_per_kcycle %0d",
              ((stop_records - start_records) * 1000) / (stop_cycle - start_cycle));
 

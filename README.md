@@ -67,7 +67,12 @@ electrical check with 12 pins over the 320 ps slew limit; the split of Section 1
 The RTL was frozen at commit 345d48a. From there on an RTL change needs a reason from a report,
 a review or a failing test, given in its commit message. Two such changes followed: the L2
 request data registered at the port (output setup missed in run 2026-12-22-route-4) and a pool
-of 16 parked-record slots shared by the miss queue entries (throughput goal missed). The outline
+of 16 parked-record slots shared by the miss queue entries (throughput goal missed). A third
+mends the APB crossing across a monitor reset: the monitor side answers a request in reset
+with a refusal, no reset clears its acknowledge, read data or error, and the completer ends a
+request only on that acknowledge, so each request is decided once (a write that ended with an
+error had taken effect after a short monitor reset, and a refusal could change read data that
+the completer was taking; both are cases of the bench's `reset_mon` test). The outline
 is fixed at the frozen netlist's figures at 52% utilisation: a core of 266.544 x 119.88 um
 (31,953 um2) and a die of 270.864 x 124.2 um (33,641 um2, the locked outline goal allows
 33,650 um2).
@@ -100,7 +105,7 @@ another run.
 | SLVT share | at most 32% | 0.05% (46 cells) | 0.58% (501 cells) | release 1.1 |
 | Scan | 16 chains by domain | 14 x 906 flops on clk_mon, 576 on clk_fab, 84 on clk_apb; the shift simulation of the final netlist passes on all 16 | the same chains; the shift simulation of its final netlist passes on all 16 | release 1.1 |
 | Record accepted to trap, hit | at most 9 cycles | 9 | 9 (same RTL) | release 1.1 (bench) |
-| Sustained workload | at least 1,600 records per 1,000 cycles | 1,515 over 31,200 records and 215 misses (open) | 1,515 (same RTL, open) | release 1.1 (bench) |
+| Sustained workload | at least 1,600 records per 1,000 cycles, 2% of lookups missing | 1,491 over 31,200 records with exactly 2% of the lookups missing (248 of 12,388; 1,487 to 1,515 over eight seeds), open | 1,491 (same RTL, open) | run 2026-12-25-workload (bench of main) |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | same RTL | release 1.1 |
 | Coverage | 90% lines and branches | 99.9% lines, 99.8% branches | same RTL | release 1.1 |
 
@@ -127,8 +132,11 @@ budget.
 Open; the throughput goal, the only sign-off item open, is listed in `signoff/pending` with
 its figure, cause and attempts. Neither revision is signed off.
 
-- The sustained workload gives 1,515 records per 1,000 cycles against 1,600, in both revisions
-  (one RTL). Five attempts missed the goal. The fifth (parked stores, joins to a woken entry
+- The sustained workload gives 1,491 records per 1,000 cycles against 1,600, in both revisions
+  (one RTL), with exactly 2% of the lookups going to a new line (seed 1; 1,487 to 1,515 over
+  seeds 1 to 8, mean 1,499; run 2026-12-25-workload). Release 1.1's 1,515 was measured on a
+  stream that drew each lookup as a miss with a chance of 2% and met 1.72% at seed 1; the
+  attempts below were measured on that stream. Five attempts missed the goal. The fifth (parked stores, joins to a woken entry
   until its last bubble, the replay hold released at the last bubble) gave 1,613 at seed 1 but
   1,559 to 1,585 at seeds 2 to 4, and at placement -2.0 ps at 1.1765 ns against +32.2 ps for
   release 1.0, so it was not adopted. It is kept on the branch `throughput-5`, where its bench
@@ -197,9 +205,12 @@ Known weaknesses, not caught by a check:
 The ECO revision starts from a copy of the base's final database and applies the rounds in
 `eco/` in order (`make eco`), each followed by routing of what it touched, extraction and a
 timing report at 1.1765 ns. Only cells are swapped, resized, added or moved; the RTL, pins,
-outline, power grid and clock tree are those of the base, which `signoff/rtm_850.toml` checks
-as frozen. `flow/checks/eco_budget.tcl` counts the changed instances against the base's count
-and the SLVT share (`make eco-budget`, run by `make signoff`).
+outline, power grid and clock tree are those of the base. `signoff/rtm_850.toml` checks the
+logic, pins, outline, clock tree and the supply-only layers V7 to M9 as frozen, and
+`flow/checks/eco_frozen.tcl` (`make eco-frozen`, run by `make signoff`) compares the macro
+placements and the wiring of the supply nets on every layer with the base's final database.
+`flow/checks/eco_budget.tcl` counts the changed instances against the base's count and the
+SLVT share (`make eco-budget`, run by `make signoff`).
 
 | Round | What it changes | WNS at SS, 1.1765 ns | TNS | Hold at FF | Instances changed | Running total (limit 4%) | SLVT share (limit 32%) |
 |---|---|---|---|---|---|---|---|
