@@ -26,6 +26,27 @@ and release 1.0's routed base with fill is `runs/2026-12-23-release-1.0.png`.
 The Lyddite-RTM specification, its interface specification, the design review and the
 integration notes are in `doc/`. Run records are in `runs/`, the ECO rounds in `eco/`.
 
+## Main since release 1.1
+
+Main differs from release 1.1 in the following, and no `signoff run` of its layout exists yet,
+so the figures of this README are release 1.1's unless their source names another run.
+
+- RTL: the APB crossing decides each request once, on the monitor side, for a monitor reset of
+  any length and at any time (see RTL freeze). The bench's `reset_mon` test sweeps a write and
+  a read across short monitor resets and fails on the RTL before the mend.
+- Constraints: each reset port is bounded by its own clock's period, or `clk_mon`'s where that
+  is shorter (`rst_fab_n` 1,000 ps, the others one `clk_mon` period).
+- ECO revision checks: the frozen comparison covers the supply-only layers V7 to M9, and
+  `make eco-frozen` compares the macro placements and the supply wiring with the base.
+- Routing: pin-channel routing blockages and one router process per detailed-routing attempt
+  (Status, pin access).
+- Workload: exactly 2% of the lookups go to a new line (figure 1,491, run
+  2026-12-25-workload).
+- Documents: `rst_mon_n` is asserted in step with `clk_mon` (interface specification,
+  Sections 1 and 9; integration notes, Section 5), and the interface specification states
+  the reset of the shadow tag registers, reads of RC counters, the stopping of clocks and
+  the record mix of the peak rate.
+
 ## Release 1.1
 
 Release 1.1 is commit 29ddc7f (tag `release-1.1`). Its `make signoff` from a clean checkout, run
