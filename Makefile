@@ -240,6 +240,14 @@ include scripts/xcheck.mk
 include scripts/scan.mk
 
 # ----------------------------------------------------------------------------
+# APB crossing unit testbench
+# ----------------------------------------------------------------------------
+.PHONY: apb-cdc
+
+apb-cdc:
+	bash tests/apb/run.sh
+
+# ----------------------------------------------------------------------------
 # Continuous integration: function checks and the flow side by side
 # ----------------------------------------------------------------------------
 SIGNOFF      ?= signoff
@@ -247,7 +255,7 @@ SIGNOFF_JOBS ?= 8
 
 .PHONY: ci ci-function ci-layout ci-early
 
-ci: flow-tests
+ci: flow-tests apb-cdc
 	$(MAKE) -j2 ci-function ci-layout
 
 # The flow's own drivers on good and bad inputs

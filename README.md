@@ -33,7 +33,9 @@ so the figures of this README are release 1.1's unless their source names anothe
 
 - RTL: the APB crossing decides each request once, on the monitor side, for a monitor reset of
   any length and at any time (see RTL freeze). The bench's `reset_mon` test sweeps a write and
-  a read across short monitor resets and fails on the RTL before the mend.
+  a read across short monitor resets, and `make apb-cdc` checks that the completer never takes
+  read data or error within one `clk_mon` period of a change; both fail on the RTL before the
+  mend.
 - Constraints: each reset port is bounded by its own clock's period, or `clk_mon`'s where that
   is shorter (`rst_fab_n` 1,000 ps, the others one `clk_mon` period).
 - ECO revision checks: the frozen comparison covers the supply-only layers V7 to M9, and
@@ -285,9 +287,12 @@ resumes at the first stage without a result.
 ## Building and testing
 
 The test command is `make ci`, which is what CI runs (`.ci/run`). It runs the installed
-`signoff` command on the RTL and testbench (lock, design, bench, mutants, coverage), synthesis and the
-flow through global placement with the flow checks, the four-state reset check, and
-`signoff run --early` on the placed database.
+`signoff` command on the RTL and testbench (lock, design, bench, mutants, coverage), the APB
+crossing unit testbench (`make apb-cdc`: reads and writes swept across short monitor resets,
+failing when the completer takes `cfg_rdata` or `cfg_error` within one `clk_mon` period of a
+change), the routing-attempt driver's test, synthesis and the flow through global placement
+with the flow checks, the ECO frozen check's test on the placed database, the four-state reset
+check, and `signoff run --early` on the placed database.
 
 | command | what it does |
 |---|---|
