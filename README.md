@@ -222,6 +222,17 @@ Known weaknesses, not caught by a check:
 - The second repair pass splits a net only where its extracted slew misses at loads 40 um or
   more from the driver; a miss nearer the driver is left to repair_design, which places its
   buffers on its own estimate.
+- `make apb-cdc` simulates without delays, so its rule of one `clk_mon` period before a take
+  stands in for the SDC bound and shows no metastability. It covers neither an APB reset during
+  a transfer nor scan mode.
+- The bench's short-reset sweeps align the clocks for a `clk_apb` period of 5 ns, and start
+  each reset 5 ps off the clock edges, since a reset edge on a `clk_mon` falling edge races the
+  bench's own port check of `trc_ready`.
+- `flow/checks/eco_frozen.tcl` compares vias by name and not by definition, and leaves out
+  wire types, masks, macro halos and regular wiring on supply nets.
+- In the workload, `MISSES` reads up to 4 more misses than lines sent to a new line (a line
+  missed twice, or a warmed line already evicted); the cause of the eviction order was not
+  confirmed (run 2026-12-25-workload, Section 3).
 
 ## The 850 MHz ECO revision
 
