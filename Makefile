@@ -284,16 +284,28 @@ SIGNOFF_ECO_OUT ?= build/signoff/rtm_850
 # check compares later runs with; commit the file after such a run.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff
+.PHONY: signoff signoff-base signoff-eco
 
 signoff: $(BUILD_DIR)/6_final.odb $(ECO_DIR)/6_final.odb
-	@mkdir -p $(BUILD_DIR)/reports $(ECO_DIR)/reports
+	status=0; \
+	$(MAKE) signoff-base || status=1; \
+	$(MAKE) signoff-eco || status=1; \
+	exit $$status
+
+# The base's part needs only its own final database, so it can run while the ECO rounds do.
+signoff-base: $(BUILD_DIR)/6_final.odb
+	@mkdir -p $(BUILD_DIR)/reports
 	status=0; \
 	$(SIGNOFF) run signoff/rtm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) | tee $(BUILD_DIR)/reports/signoff.txt || status=1; \
 	$(PYTHON) $(FLOW_DIR)/signoff_summary.py $(SIGNOFF_OUT)/report.json > $(BUILD_DIR)/reports/signoff_summary.txt || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD_DIR)/6_final.v || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) layout-checks || status=1; \
+	exit $$status
+
+signoff-eco: $(BUILD_DIR)/6_final.odb $(ECO_DIR)/6_final.odb
+	@mkdir -p $(ECO_DIR)/reports
+	status=0; \
 	$(SIGNOFF) run signoff/rtm_850.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_ECO_OUT) | tee $(ECO_DIR)/reports/signoff.txt || status=1; \
 	$(PYTHON) $(FLOW_DIR)/signoff_summary.py $(SIGNOFF_ECO_OUT)/report.json > $(ECO_DIR)/reports/signoff_summary.txt || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_DIR)/6_final.v SCAN_DIR=$(ECO_DIR)/scan_shift || status=1; \

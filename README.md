@@ -319,7 +319,7 @@ check, and `signoff run --early` on the placed database.
 | `make eco-budget` | instances changed by the ECO against the base's count (limit 4%) and the SLVT share (limit 32%) |
 | `make final` | fill, final database, DEF, netlists, SPEF and GDS, from the database that `FINAL_START` in `flow/final.mk` names |
 | `make images` | layout pictures of the floorplan, the placement (with register map) and the final database, with fill and by unit without fill |
-| `make signoff` | for the base and then the ECO revision: the whole `signoff run` (`signoff/rtm.toml`, `signoff/rtm_850.toml`; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`), the scan shift simulation of its netlist and the layout checks (utilisation, SLVT share, supplies, clock skew on the worst setup paths, clock arrival at port registers); the four-state reset check, and the ECO budget check |
+| `make signoff` | `make signoff-base` and then `make signoff-eco` (the base's part needs only the base's final database, so it can run while the ECO rounds do), for the base and then the ECO revision: the whole `signoff run` (`signoff/rtm.toml`, `signoff/rtm_850.toml`; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`), the scan shift simulation of its netlist and the layout checks (utilisation, SLVT share, supplies, clock skew on the worst setup paths, clock arrival at port registers); the four-state reset check, and the ECO budget check |
 | `make views` | the hand-off views of both revisions (`views-base`, `views-eco`) |
 | `make views-compare` | the max and min Liberty views of each corner of both revisions against the block's own timing at every port |
 | `make views-pin-access` | the abstract of both revisions in a top that routes a wire to every pin, with the channel of each pin checked |
