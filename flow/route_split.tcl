@@ -42,6 +42,25 @@ proc iterm_xy {iterm} {
   return [list $x $y]
 }
 
+# The input port that drives a net, or "" for a net that a cell drives
+proc input_port {db_net} {
+  foreach bterm [$db_net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return $bterm
+    }
+  }
+  return ""
+}
+
+proc port_xy {bterm} {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  error "route_split: port [$bterm getName] has no shape"
+}
+
 proc split_slow_nets {} {
   global block
   set dbu       [$block getDbUnitsPerMicron]
@@ -52,19 +71,22 @@ proc split_slow_nets {} {
   }
   set buffer [lindex $buffer 0]
 
-  # Missing pins by net; clock nets are the tree's, and are left as built
+  # Missing pins by net. Clock nets are the tree's and are left as built, but for the net
+  # from a clock port to the tree's root buffer, which the tree does not build: the chip's
+  # driver of the port sees the whole wire to the root (clk_fab/A 347.9 ps at SS, 135 um
+  # from its port, in run 2026-12-25-release-1.2b).
   set missing [dict create]
   foreach pin_name [slew_violators] {
     set pin [get_pins $pin_name]
     set net [get_nets -of_objects $pin]
     set db_net [sta::sta_to_db_net $net]
-    if {[$db_net getSigType] eq "CLOCK"} {
+    if {[$db_net getSigType] eq "CLOCK" && [input_port $db_net] eq ""} {
       puts "Split: $pin_name is on clock net [$db_net getName], left as built"
       continue
     }
     dict lappend missing [$db_net getName] $pin_name
   }
-  puts "Split: [dict size $missing] signal nets with pins over the slew limit on extracted parasitics"
+  puts "Split: [dict size $missing] nets with pins over the slew limit on extracted parasitics"
 
   set count 0
   dict for {net_name pin_names} $missing {
@@ -81,11 +103,17 @@ proc split_slow_nets {} {
         lappend loads [list $pin $iterm]
       }
     }
-    if {$driver eq ""} {
-      puts "Split: net $net_name has no cell driver, not split"
+    set port [input_port [$block findNet $net_name]]
+    if {$driver ne ""} {
+      lassign [iterm_xy $driver] dx dy
+      set driver_name [[$driver getInst] getName]
+    } elseif {$port ne ""} {
+      lassign [port_xy $port] dx dy
+      set driver_name "port [$port getName]"
+    } else {
+      puts "Split: net $net_name has no driver, not split"
       continue
     }
-    lassign [iterm_xy $driver] dx dy
     set far 0
     foreach pin_name $pin_names {
       lassign [iterm_xy [sta::sta_to_db_pin [get_pins $pin_name]]] x y
@@ -140,7 +168,7 @@ proc split_slow_nets {} {
     $inst setPlacementStatus PLACED
     puts [format "Split: net %s, %d of %d loads up to %.1f um from %s moved to %s at (%.2f, %.2f), %.0f%% of the way" \
       $net_name [llength $far_pins] [llength $loads] [expr {double($far) / $dbu}] \
-      [[$driver getInst] getName] $name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+      $driver_name $name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
       [expr {100.0 * $share}]]
   }
   puts "Split: $count nets split"

@@ -91,8 +91,9 @@ $(VIEWS)/rtm_pg.v: $(VIEW_DIR)/6_final.odb $(FLOW_DIR)/view_netlist.tcl
 # credits the capture clock's tree, so the model times them by their input delay alone.
 $(VIEWS)/model.sdc: $(SDC_FILE) $(FLOW_DIR)/views.mk
 	@mkdir -p $(@D)
+	test "$$(grep -c '^[[:space:]]*set_max_delay .*-from \[get_ports $$reset\]' $<)" = 1
 	sed -e '/^[[:space:]]*set_driving_cell/d' -e '/^[[:space:]]*set_load/d' \
-	  -e '/^[[:space:]]*set_max_delay .*-from \[get_ports {rst_mon_n rst_fab_n rst_apb_n}\]/d' $< > $@
+	  -e '/^[[:space:]]*set_max_delay .*-from \[get_ports $$reset\]/d' $< > $@
 
 # The model writer's own model and the block's port timing stay in model/. The generator
 # makes the max and min views from them, with the block's derates in the input checks and
