@@ -228,3 +228,13 @@ and a whole ``signoff run`` (its whole run A).
      - --
      - --
      - --
+   * - 2026-12-25-release-1.2b
+     - 4c2b533 to 6cf4fc9 (release 1.2), fresh clone, empty build folder
+     - release 1.2: full layout of both revisions, clock port net split after the first
+       sign-off, ``make signoff`` (SIGNOFF OPEN for both, throughput only), views
+     - +10.8 (base, sign-off); +6.6 at 1.1765 ns (ECO revision, sign-off)
+     - 0
+     - +4.2 ps (FF, sign-off)
+     - 0
+     - 0 after detailed routing and after each repair pass
+     - die 33,641

@@ -13,23 +13,29 @@ Two revisions are delivered from one RTL: the base revision with `clk_mon` at 82
 ECO revision at 850 MHz, made from the base's routed database by timing ECO rounds that only
 swap, resize, add or move cells.
 
-![rtm routed, cells by unit](runs/2026-12-24-release-1.1b-units.png)
+![rtm routed, cells by unit](runs/2026-12-25-release-1.2b-units.png)
 
-The routed base revision of release 1.1 (run 2026-12-24-release-1.1b, commit 29ddc7f), without
-fill: each cell in the colour of its unit (banks blue, crossbar cyan, decode green, ingress and
+The routed base revision of release 1.2 (run 2026-12-25-release-1.2b), without fill: each cell in the colour of its unit (banks blue, crossbar cyan, decode green, ingress and
 FIFO olive, execute red, trap orange, miss queue purple, configuration brown, ring pink,
 buffers and unnamed logic grey), the macros and the die outlined. The four cache banks stand
 in the corners with their tag macros inside, the trace FIFO macros at the south centre and the
-ring channel at mid-height. The same database with fill is `runs/2026-12-24-release-1.1b.png`,
-and release 1.0's routed base with fill is `runs/2026-12-23-release-1.0.png`.
+ring channel at mid-height. The same database with fill is `runs/2026-12-25-release-1.2b.png`,
+and release 1.1's is `runs/2026-12-24-release-1.1b.png`.
 
 The Lyddite-RTM specification, its interface specification, the design review and the
 integration notes are in `doc/`. Run records are in `runs/`, the ECO rounds in `eco/`.
 
-## Main since release 1.1
+## Release 1.2
 
-Main differs from release 1.1 in the following, and no `signoff run` of its layout exists yet,
-so the figures of this README are release 1.1's unless their source names another run.
+Release 1.2 is the commit tagged `release-1.2`. Its layout was built from an empty build folder
+and signed off in run 2026-12-25-release-1.2b (`runs/2026-12-25-release-1.2b.rst`), which gives
+the figures of this README for both revisions and is recorded in `runs/signoff.csv`. The
+`signoff` command gives SIGNOFF OPEN for both revisions, with one item open in each: the
+throughput goal (1,491 records per 1,000 cycles against 1,600). Neither revision is signed
+off, since only SIGNOFF PASS of the `signoff` command signs the design off. Every other
+sign-off check and every project check that `make signoff` runs passes in both revisions.
+
+Changes since release 1.1:
 
 - RTL: the APB crossing decides each request once, on the monitor side, for a monitor reset of
   any length and at any time (see RTL freeze). The bench's `reset_mon` test sweeps a write and
@@ -44,6 +50,10 @@ so the figures of this README are release 1.1's unless their source names anothe
   (Status, pin access).
 - Workload: exactly 2% of the lookups go to a new line (figure 1,491, run
   2026-12-25-workload).
+- Second repair pass: the net from a clock port to the tree's root buffer is split like a
+  signal net when its extracted slew misses (the first sign-off of this layout failed the
+  electrical check with `clkbuf_0_clk_fab/A` at 347.9 ps against 320 ps at SS, 135 um from
+  the `clk_fab` port).
 - Documents: `rst_mon_n` is asserted in step with `clk_mon` (interface specification,
   Sections 1 and 9; integration notes, Section 5), and the interface specification states
   the reset of the shadow tag registers, reads of RC counters, the stopping of clocks and
@@ -51,13 +61,9 @@ so the figures of this README are release 1.1's unless their source names anothe
 
 ## Release 1.1
 
-Release 1.1 is commit 29ddc7f (tag `release-1.1`). Its `make signoff` from a clean checkout, run
-2026-12-24-release-1.1b (`runs/2026-12-24-release-1.1b.rst`), gives the figures of this README
-for both revisions and is recorded in `runs/signoff.csv`. The `signoff` command gives SIGNOFF
-OPEN for both revisions, with one item open in each: the throughput goal (1,515 records per
-1,000 cycles against 1,600). Neither revision is signed off, since only SIGNOFF PASS of the
-`signoff` command signs the design off. Every other sign-off check and every project check that
-`make signoff` runs passes in both revisions.
+Release 1.1 is commit 29ddc7f (tag `release-1.1`), signed off in run 2026-12-24-release-1.1b
+(`runs/2026-12-24-release-1.1b.rst`): SIGNOFF OPEN for both revisions, with the throughput goal
+open (1,515 records per 1,000 cycles, measured on a stream at 1.72% misses).
 
 Changes since release 1.0, all in the flow (the RTL, the bench and the reference model are
 release 1.0's):
@@ -103,54 +109,58 @@ is fixed at the frozen netlist's figures at 52% utilisation: a core of 266.544 x
 ## Targets and results
 
 Targets stand in the specification and in `signoff/rtm.limits.toml` (base) and
-`signoff/rtm_850.limits.toml` (ECO revision). Figures come from run 2026-12-24-release-1.1b, the
-`make signoff` of release 1.1 (commit 29ddc7f: RTL 7bcf36f; stages through detailed routing
-from run 2026-12-23-route-9, the repair, final stage and ECO rounds at 29ddc7f), with the whole
-`signoff run` of both revisions and the project's own checks, unless the last column names
-another run.
+`signoff/rtm_850.limits.toml` (ECO revision). Figures come from run 2026-12-25-release-1.2b, the
+layout and `make signoff` of release 1.2, with the whole `signoff run` of both revisions and the
+project's own checks, unless the last column names another run.
 
 | Target | Required | Base, 820 MHz | ECO revision, 850 MHz | Source |
 |---|---|---|---|---|
-| clk_mon setup, func mode | 1.2195 ns (base), 1.1765 ns (ECO) | +13.1 ps SS, +178.9 ps TT, +266.1 ps FF, TNS 0 | +9.7 ps SS, +185.1 ps TT, +260.5 ps FF, TNS 0 | release 1.1 |
-| Hold, every corner and mode | no violation | +12.9 ps SS, +10.1 ps TT, +5.0 ps FF | +12.9 ps SS, +10.1 ps TT, +5.0 ps FF | release 1.1 |
-| Shift mode setup | 100 MHz | +4.15 ns SS, +4.31 ns TT, +4.39 ns FF | +4.19 ns SS, +4.33 ns TT, +4.41 ns FF | release 1.1 |
-| clk_fab, clk_apb setup | 1.0 GHz, 200 MHz | no miss | no miss | release 1.1 |
-| Slew, capacitance, port buffers | Liberty and SDC limits | no miss | no miss | release 1.1 |
-| Clock slew at register pins | 60 ps at TT | 23.5 ps at most | 23.5 ps (the base's tree) | release 1.1 |
-| Clock tree | | skew 97.9 ps, insertion delay 411.2 ps at SS, port skew 32.3 ps | frozen: the base's tree, the same figures | release 1.1 |
-| Global-route overflow | none | 0 at both routings | no routing changed | runs 2026-12-23-route-9 and release 1.1 |
-| Detailed routing | no violation | 2 after detailed routing, then 0 after the repair's two passes (the second: 274, 23, 13, 2, 2, 0) | no routing changed | runs 2026-12-23-route-9 and release 1.1 |
-| DRC, LVS, antenna | clean | DRC 0, LVS passes, antenna not applicable (the kit has no antenna rules) | DRC 0, LVS passes; frozen logic, pins, outline and clock tree: 0 changes | release 1.1 |
-| Static IR drop | 3% per rail at SS | 11.87 mV, 1.88% | 12.21 mV, 1.94% | release 1.1 |
-| Power | on the workload, at SS | 89.79 mW | 91.13 mW | release 1.1 |
-| Cells | about 48,000 (ceiling 96,000) | 68,219 synthesized, `MQ_ENTRIES` 4; 87,134 placed | 455 of 86,842 instances changed (0.52%, limit 4%) | release 1.1 |
-| Utilisation, outline | 70% at most; die at most 33,650 um2 | 63.8% routed; die 33,641 um2 | 63.8%; same outline | release 1.1 |
-| SLVT share | at most 32% | 0.05% (46 cells) | 0.58% (501 cells) | release 1.1 |
-| Scan | 16 chains by domain | 14 x 906 flops on clk_mon, 576 on clk_fab, 84 on clk_apb; the shift simulation of the final netlist passes on all 16 | the same chains; the shift simulation of its final netlist passes on all 16 | release 1.1 |
-| Record accepted to trap, hit | at most 9 cycles | 9 | 9 (same RTL) | release 1.1 (bench) |
-| Sustained workload | at least 1,600 records per 1,000 cycles, 2% of lookups missing | 1,491 over 31,200 records with exactly 2% of the lookups missing (248 of 12,388; 1,487 to 1,515 over eight seeds), open | 1,491 (same RTL, open) | run 2026-12-25-workload (bench of main) |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | same RTL | release 1.1 |
-| Coverage | 90% lines and branches | 99.9% lines, 99.8% branches | same RTL | release 1.1 |
+| clk_mon setup, func mode | 1.2195 ns (base), 1.1765 ns (ECO) | +10.8 ps SS, +185.5 ps TT, +270.2 ps FF, TNS 0 | +6.6 ps SS, +166.0 ps TT, +250.4 ps FF, TNS 0 | release 1.2 |
+| Hold, every corner and mode | no violation | +11.7 ps SS, +10.7 ps TT, +4.2 ps FF | +11.7 ps SS, +10.7 ps TT, +4.2 ps FF | release 1.2 |
+| Shift mode setup | 100 MHz | +4.17 ns SS, +4.31 ns TT, +4.40 ns FF | +4.17 ns SS, +4.31 ns TT, +4.40 ns FF | release 1.2 |
+| clk_fab, clk_apb setup | 1.0 GHz, 200 MHz | no miss | no miss | release 1.2 |
+| Slew, capacitance, port buffers | Liberty and SDC limits | no miss | no miss | release 1.2 |
+| Clock slew at register pins | 60 ps at TT | 32.6 ps at most | 32.6 ps (the base's tree) | release 1.2 |
+| Clock tree | | skew 124.6 ps, insertion delay 419.8 ps at SS, port skew 30.1 ps | frozen: the base's tree, the same figures | release 1.2 |
+| Global-route overflow | none | 0 | no routing changed | release 1.2 |
+| Detailed routing | no violation | 0 after detailed routing and after each repair pass | no routing changed | release 1.2 |
+| DRC, LVS, antenna | clean | DRC 0, LVS passes, antenna not applicable (the kit has no antenna rules) | DRC 0, LVS passes; frozen logic, pins, outline, clock tree and layers V7 to M9: 0 changes; macros and supply wiring equal to the base's | release 1.2 |
+| Static IR drop | 3% per rail at SS | 11.63 mV, 1.85% | 12.00 mV, 1.90% | release 1.2 |
+| Power | on the workload, at SS | 89.67 mW | 91.09 mW | release 1.2 |
+| Cells | about 48,000 (ceiling 96,000) | 68,423 synthesized, `MQ_ENTRIES` 4; 86,906 placed | 288 of 86,614 instances changed (0.33%, limit 4%) | release 1.2 |
+| Utilisation, outline | 70% at most; die at most 33,650 um2 | 63.7% routed; die 33,641 um2 | 63.7%; same outline | release 1.2 |
+| SLVT share | at most 32% | 0.2% (157 cells) | 0.5% (445 cells) | release 1.2 |
+| Scan | 16 chains by domain | 14 x 906 flops on clk_mon, 576 on clk_fab, 84 on clk_apb; the shift simulation of the final netlist passes on all 16 | the same chains; the shift simulation of its final netlist passes on all 16 | release 1.2 |
+| Record accepted to trap, hit | at most 9 cycles | 9 | 9 (same RTL) | release 1.2 (bench) |
+| Sustained workload | at least 1,600 records per 1,000 cycles, 2% of lookups missing | 1,491 over 31,200 records with exactly 2% of the lookups missing (248 of 12,388; 1,487 to 1,515 over eight seeds, run 2026-12-25-workload), open | 1,491 (same RTL, open) | release 1.2 (bench) |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | same RTL | release 1.2 |
+| Coverage | 90% lines and branches | 99.9% lines, 99.8% branches | same RTL | release 1.2 |
 
 ## Status
 
 Closed: the specification and interface, the plan review table and the review of the shared
 pool, the two Murphi models at the pool's rules (`make model`), the RTL with `MQ_ENTRIES` = 4,
-the testbench with its reference model (all runs passing), mutants (none survive) and coverage
-above their bars, the four-state reset check, the constraints for both modes, scan stitching
-with its shift simulation on both revisions' final netlists, the clock trees (register clock
-pins at most 23.5 ps at TT), routing without overflow or violation, the repair on the routed
-database in two passes, the final database and GDS of the base, the ECO rounds that meet
-1.1765 ns within their budgets, and the hand-off views of both revisions built from release
-1.1's final databases (`make views`). In the `signoff run` of release 1.1 (run
-2026-12-24-release-1.1b), every check passes for both revisions but the throughput goal:
-setup and hold at every corner and mode, slew, capacitance, port buffers, clocks, equivalence,
-gate-level simulation, structure, crossings, placement, macros, grid, routing, power, IR drop,
-DRC, LVS, corners, parasitics, the constraint checks and coverage, and for the ECO revision the
-frozen checks (logic, pins, outline and clock tree: 0 changes). The project's own checks that
-`make signoff` runs pass on both revisions: the scan shift simulations, the four-state reset
-check, utilisation, SLVT share, supplies, the clock arrival at port registers and the ECO
-budget.
+the testbench with its reference model (all runs passing), the APB crossing unit testbench,
+mutants (none survive) and coverage above their bars, the four-state reset check, the
+constraints for both modes, scan stitching with its shift simulation on both revisions' final
+netlists, the clock trees (register clock pins at most 32.6 ps at TT), routing without overflow
+or violation, the repair on the routed database in two passes, the final database and GDS of
+the base, the ECO rounds that meet 1.1765 ns within their budgets, and the hand-off views of both
+revisions built from release 1.2's final databases: `make views-compare` passes at SS, TT and
+FF on both (largest difference 0.0 ps in every port group), and `make views-pin-access`
+passes on both (1,557 pins, 0 without an open channel, all routed without violation; release
+1.1 had 534 pins without an open channel). In the `signoff run` of
+release 1.2 (run 2026-12-25-release-1.2b), every check passes for both revisions but the
+throughput goal: setup and hold at every corner and mode, slew, capacitance, port buffers,
+clocks, equivalence, gate-level simulation, structure, crossings, placement, macros, grid,
+routing, power, IR drop, DRC, LVS, corners, parasitics, the constraint checks and coverage,
+and for the ECO revision the frozen checks (logic, pins, outline, clock tree and the layers V7
+to M9: 0 changes). The project's own checks that `make signoff` runs pass on both revisions:
+the scan shift simulations, the four-state reset check, utilisation, SLVT share, supplies, the
+clock arrival at port registers, the ECO budget and the frozen macros and supply wiring. The
+`lock` check compares the locked limits only where the reference copy lies beside the
+checkout, which was not so in the release clone (N/A there); on the working checkout it
+passes.
 
 Open; the throughput goal, the only sign-off item open, is listed in `signoff/pending` with
 its figure, cause and attempts. Neither revision is signed off.
@@ -168,29 +178,6 @@ its figure, cause and attempts. Neither revision is signed off.
   entry whose last pair was already read, which costs at most one more squash per refusal.
 - The protocol models check lists of at most 3 records; a 5-record model did not finish within
   its time limit.
-- Pin access in the abstract: `make views-pin-access` fails on both revisions of release 1.1:
-  every pin routes from a top around the abstract without violation, but 534 of the 1,557 pins
-  have no open channel on their layer or the layer above, closed by wires of the block's own
-  port nets that run along the die edge (run 2026-12-24-release-1.1b, Section 4). Main (commit
-  20d5904) sets routing blockages over the channels before global routing
-  (`flow/pin_channels.tcl`), with each pin's own track left open and, on the pin's own layer,
-  one blockage of wire width on every other track, since the detailed router spaces wires from
-  a wide blockage as from wide metal (72 nm on M4 to M7); the abstract leaves the blockages out
-  (`flow/view_lef.tcl`). Main routes each detailed-routing attempt of the repair passes and ECO
-  rounds in an openroad process of its own, since the detailed router reads the database only
-  on its first call in a process; in one process, the first repair pass on the new routing had
-  stood at 4,130 violations (run 2026-12-24-pin-channels-2). In run 2026-12-24-pin-channels-3
-  both repair passes routed without violation (the first after four DRT-1231 stops, the second
-  after one), the base's final database gave +9.2 ps setup at SS and +0.5 ps hold at FF on the
-  flow's timing, the ECO rounds +8.7 ps at 1.1765 ns with 289 Vt swaps, and on the base's views
-  `make views-compare` passed at every corner (0.0 ps in every port group) and
-  `make views-pin-access` passed (0 of 1,557 pins without an open channel, all routed without
-  violation). The ECO revision's view checks of that run were lost when its machine was shut
-  down. No `signoff run` of the new routing exists yet: the release run of commit 20d5904
-  (run 2026-12-25-release-1.2) was started on a new machine from an empty build folder and was
-  stopped in the second repair pass, after the first had routed without violation as in run
-  2026-12-24-pin-channels-3 (Section "Build time"). The figures of this README remain release
-  1.1's.
 
 Known weaknesses, not caught by a check:
 
@@ -206,15 +193,16 @@ Known weaknesses, not caught by a check:
   cells pass it. The final stage's `check_placement` stops such a database
   (`runs/2026-12-23-checks.rst`).
 - `flow/path_skew.tcl` reports the skew on the worst setup paths against no limit.
-- The skew on the 100 worst register-to-register setup paths at SS is a median -49.6 ps and up
-  to -179.9 ps in release 1.1's base (-76.5 and -167.9 ps in the ECO revision), against -49 and
-  -181 ps in release 1.0; its causes are named in `runs/2026-12-23-route-9.rst`, and no change
+- The skew on the 100 worst register-to-register setup paths at SS is a median -89.0 ps and up
+  to -246.0 ps in release 1.2's base (-77.8 and -246.0 ps in the ECO revision), against -49.6
+  and -179.9 ps in release 1.1's base; its causes are named in `runs/2026-12-23-route-9.rst`, and no change
   of the tree or the placement was tried for it.
 - Detailed routing in the repair passes and ECO rounds can stop with DRT-1231 (a pin without
   access point) on pins whose cell, neighbours and wires the pass did not change; why the
   router loses their access points is not known. The attempt driver destroys the wires of the
   named pin's nets and routes again in a new process, which costs an attempt each time (four
-  in the first pass of run 2026-12-24-pin-channels-3, 46 of its 69 minutes of routing), and a
+  in the first pass of run 2026-12-24-pin-channels-3, 46 of its 69 minutes of routing; two in
+  the first pass of release 1.2, 16 of its 52 minutes), and a
   pass fails after `ROUTE_MAX_ATTEMPTS` (6) attempts. The router's pin-access analysis alone,
   run on the fourth attempt's input database, gave every signal pin an access point, the four
   stopped pins among them (run 2026-12-25-release-1.2, Section 3), so a check by that analysis
@@ -248,25 +236,21 @@ SLVT share (`make eco-budget`, run by `make signoff`).
 
 | Round | What it changes | WNS at SS, 1.1765 ns | TNS | Hold at FF | Instances changed | Running total (limit 4%) | SLVT share (limit 32%) |
 |---|---|---|---|---|---|---|---|
-| 0 | the base's final database | -28.6 ps | -1,638.6 ps (101 endpoints) | +5.0 ps | 0 | 0 | 0.05% |
-| 1 (`eco/round_1.tcl`) | SLVT swaps on the failing setup paths to 0 ps, no wire changed | +1.7 ps | 0 | +5.0 ps | 443 | 0.51% | not read by itself |
-| 2 (`eco/round_2.tcl`) | SLVT swaps on every path under 5 ps, no wire changed | +9.7 ps | 0 | +5.0 ps | 12 | 0.52% | 0.58% |
+| 0 | the base's final database | -30.9 ps | -447.7 ps (34 endpoints) | +5.0 ps | 0 | 0 | 0.18% |
+| 1 (`eco/round_1.tcl`) | SLVT swaps on the failing setup paths to 0 ps, no wire changed | +6.6 ps | 0 | +5.0 ps | 288 | 0.33% | not read by itself |
+| 2 (`eco/round_2.tcl`) | SLVT swaps on every path under 5 ps, no wire changed | +6.6 ps (nothing under 5 ps) | 0 | +5.0 ps | 0 | 0.33% | 0.51% |
 
-The figures of the table come from run 2026-12-24-release-1.1b (the ECO rounds of release 1.1,
-`runs/2026-12-24-release-1.1b.rst`, Section 2) and are the flow's, at SS with each round's
-routed SPEF (hold at FF). The sign-off figures are those of the targets table. Release 1.0
-needed round 1 alone (+5.1 ps, 164 instances, run 2026-12-23-eco); its base had 20 failing
-endpoints at 1.1765 ns against 101 here (in the previous build's 102, most were the FIFO
-entry flags behind `u_ingress.read_ptr`, run record 2026-12-24-release-1.1, Section 2).
+The figures of the table come from run 2026-12-25-release-1.2b (`runs/2026-12-25-release-1.2b.rst`,
+Section 3) and are the flow's, at SS with each round's routed SPEF (hold at FF). The sign-off
+figures are those of the targets table. Release 1.1 needed 455 instances for +9.7 ps from
+-28.6 ps (101 failing endpoints at round 0).
 
 ## Hand-off views
 
 `make views` builds the views of both revisions, one after the other (`make views-base`,
 `make views-eco`), into `build/rtm/views` and `build/rtm_850/views`. They are generated and not
-committed. The views of release 1.1 were built from its final databases (run
-2026-12-24-release-1.1b, Section 4): `make views-compare` passes at every corner of both
-revisions, and `make views-pin-access` fails on both (534 pins without an open channel; see
-Status).
+committed. The views of release 1.2 were built from its final databases (run
+2026-12-25-release-1.2b, Section 4), with the results given in Status.
 
 | File | What it is |
 |---|---|
@@ -282,18 +266,17 @@ Status).
 
 ## Build time
 
-`make` of both revisions from an empty build folder takes longer than one working session on
-the current machine kind (15 cores of a 2.0 GHz Xeon, 47 GB). The stage times of run
-2026-12-25-release-1.2 (commit 20d5904, 4 threads, 12 for detailed routing and the repair
-passes) were: synthesis 70 s, floorplan, pins and grid 102 s, placement and its repair 902 s,
-scan 30 s, clock tree 789 s, global routing 1,838 s and detailed routing 6,429 s, 2.8 hours
-to the routed database, then 2.2 hours for the first repair pass (extraction 66 s, repair
-662 s, five routing attempts 7,173 s). Each stage met the figures of the earlier runs of the
-same flow, and took 1.35 to 1.85 times as long as there (detailed routing 3,911 s in run
-2026-12-24-pin-channels-2). At that ratio the second repair pass, the final stage, the ECO
-rounds and `make signoff` add about 3.5 hours. A stage runs again only when the content of
-its inputs or settings changes (its key in the build folder), so a build that is stopped
-resumes at the first stage without a result.
+`make` of both revisions from an empty build folder took about 5.2 hours in run
+2026-12-25-release-1.2b, on 15 cores of an AMD EPYC with 47 GB (4 threads, 12 for detailed
+routing and the repair passes): synthesis 52 s, floorplan, pins and grid 72 s, placement and
+its repair 664 s, scan 22 s, clock tree 701 s, global routing 1,236 s and detailed routing
+4,379 s, 2.0 hours to the routed database, then 59 minutes for the first repair pass (three
+routing attempts, two DRT-1231 stops), 28 minutes for the second, 1.4 minutes for the final
+stage and about 13 minutes for the ECO rounds. `make signoff` takes about 25 minutes for each
+revision, and the two parts can run side by side. On a machine of the same kind with a
+2.0 GHz Xeon, the stages took 1.35 to 1.85 times as long (run 2026-12-25-release-1.2). A stage
+runs again only when the content of its inputs or settings changes (its key in the build
+folder), so a build that is stopped resumes at the first stage without a result.
 
 ## Building and testing
 
