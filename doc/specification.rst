@@ -974,16 +974,23 @@ entries reach, and with the following exceptions:
 
 Throughput is measured by the testbench's sustained workload. The core model
 offers two records every cycle, all classes forwarded with policy 2. Of the
-records, 25% are loads and 15% are stores. Half of the loaded registers are
-read within the next four records. Exactly 2% of the lookups, rounded, go to
-a new line at places drawn at random over the stream, and a quarter of the
-victims are dirty. The L2 model accepts one request a cycle and answers 20
-cycles after accepting it. The stream holds 31,200 records, of which 12,388
-are lookups and 248 go to a new line at seed 1.
+records, 25% are loads and 15% are stores. Exactly 2% of the lookups,
+rounded, go to a new line at places drawn at random over the stream, and a
+quarter of the victims are dirty. The L2 model accepts one request a cycle and
+answers 20 cycles after accepting it. The stream holds 31,200 records, of which
+12,388 are lookups and 248 go to a new line at seed 1 and a ``clk_mon`` period
+of 1.2195 ns.
 
 The records draw their register numbers at random from 1 to 47. Unions make up
 30% of the records, and copies, immediates and checks 10% each, so 60% have no
-lookup. Tag writes are 2% of the records, among the 15% that store. Lookups
+lookup. Tag writes are 2% of the records, among the 15% that store. Loads and
+stores read register 0 as rs1 unless they check it (13% and 5% of the records
+read a drawn rs1), stores read rs2, unions rs1 and rs2, copies rs1 (and
+register 0 as rs2), checks rs1, and tag writes and immediates no register. No
+record of the stream writes register 0. Half of the loads, drawn at random,
+have their register read once, as rs1 of the first record without a lookup at
+or after a record drawn from the next four, in the order of the loads and one
+such read a record; an immediate so chosen reads rs1 too. Lookups
 use sets 0 to 15 of the four banks, but stores and tag writes that hit use only
 sets 0, 4, 8 and 12, and a new line may fall in any of the 16 sets.
 
@@ -1382,6 +1389,14 @@ already been evicted.
 
 The mean is 1,499 records per 1,000 cycles. The requirement of 1.6 records a
 cycle is not met, and the figure of 1,491 at seed 1 stands as an open item.
+
+These figures are at the base revision's ``clk_mon`` period of 1.2195 ns. The
+bench's processes draw from one random sequence, in which the ring model draws
+at every ``clk_fab`` edge and the L2 model at every ``clk_mon`` edge, so a
+seed's stream also depends on the ``clk_mon`` period. The ECO revision's
+sign-off runs the bench at 1.1765 ns, where seed 1 gives 12,408 lookups, 248
+new lines, 249 ``MISSES`` and 1,504 records per 1,000 cycles on the same RTL
+(run 2026-12-25-release-1.2b).
 
 
 7. Clocks, resets and crossings

@@ -122,9 +122,10 @@ SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`` ran side by side in the clone and exited
    SIGNOFF OPEN rtm (not signed off): 26 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF OPEN rtm_850 (not signed off): 27 passed; open: goals; not applicable: lock, antenna, rebuilt, levels, faults, r[ecord]
 
-The open goal is the throughput (1,491 against 1,600). The lock check found no reference copy
-beside the clone and is N/A there; on the working checkout it passes (3 of 3 items). The main
-figures are listed in the following table.
+The open goal is the throughput: 1,491 in the base and 1,504 in the ECO revision, whose bench
+runs at 1.1765 ns, where seed 1 draws another stream, against 1,600. The lock check found no
+reference copy beside the clone and is N/A there; on the working checkout it passes (3 of 3
+items). The main figures are listed in the following table.
 
 .. list-table::
    :header-rows: 1

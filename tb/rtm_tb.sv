@@ -2134,7 +2134,8 @@ module rtm_tb;
         r = bench.r_check(rs1);
       end
 
-      // Half of the loaded registers are read once within the next four records
+      // Half of the loads have their register read once, as rs1 of the first record
+      // without a lookup at or after a record drawn from the next four, one a record
       if (roll >= 40 && read_due.size() > 0 && read_due[0] <= i) begin
         r.rs1     = 6'(reads.pop_front());
         r.rs1_use = 1'b1;

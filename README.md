@@ -31,9 +31,10 @@ Release 1.2 is the commit tagged `release-1.2`. Its layout was built from an emp
 and signed off in run 2026-12-25-release-1.2b (`runs/2026-12-25-release-1.2b.rst`), which gives
 the figures of this README for both revisions and is recorded in `runs/signoff.csv`. The
 `signoff` command gives SIGNOFF OPEN for both revisions, with one item open in each: the
-throughput goal (1,491 records per 1,000 cycles against 1,600). Neither revision is signed
-off, since only SIGNOFF PASS of the `signoff` command signs the design off. Every other
-sign-off check and every project check that `make signoff` runs passes in both revisions.
+throughput goal (1,491 records per 1,000 cycles in the base and 1,504 in the ECO revision,
+against 1,600). Neither revision is signed off, since only SIGNOFF PASS of the `signoff`
+command signs the design off. Every other sign-off check and every project check that
+`make signoff` runs passes in both revisions.
 
 Changes since release 1.1:
 
@@ -99,9 +100,7 @@ request data registered at the port (output setup missed in run 2026-12-22-route
 of 16 parked-record slots shared by the miss queue entries (throughput goal missed). A third
 mends the APB crossing across a monitor reset: the monitor side answers a request in reset
 with a refusal, no reset clears its acknowledge, read data or error, and the completer ends a
-request only on that acknowledge, so each request is decided once (a write that ended with an
-error had taken effect after a short monitor reset, and a refusal could change read data that
-the completer was taking; both are cases of the bench's `reset_mon` test). The outline
+request only on that acknowledge, so each request is decided once. The outline
 is fixed at the frozen netlist's figures at 52% utilisation: a core of 266.544 x 119.88 um
 (31,953 um2) and a die of 270.864 x 124.2 um (33,641 um2, the locked outline goal allows
 33,650 um2).
@@ -132,7 +131,7 @@ project's own checks, unless the last column names another run.
 | SLVT share | at most 32% | 0.2% (157 cells) | 0.5% (445 cells) | release 1.2 |
 | Scan | 16 chains by domain | 14 x 906 flops on clk_mon, 576 on clk_fab, 84 on clk_apb; the shift simulation of the final netlist passes on all 16 | the same chains; the shift simulation of its final netlist passes on all 16 | release 1.2 |
 | Record accepted to trap, hit | at most 9 cycles | 9 | 9 (same RTL) | release 1.2 (bench) |
-| Sustained workload | at least 1,600 records per 1,000 cycles, 2% of lookups missing | 1,491 over 31,200 records with exactly 2% of the lookups missing (248 of 12,388; 1,487 to 1,515 over eight seeds, run 2026-12-25-workload), open | 1,491 (same RTL, open) | release 1.2 (bench) |
+| Sustained workload | at least 1,600 records per 1,000 cycles, 2% of lookups missing | 1,491 over 31,200 records with exactly 2% of the lookups missing (248 of 12,388; 1,487 to 1,515 over eight seeds, run 2026-12-25-workload), open | 1,504 at the ECO period, seed 1 (same RTL; the stream of a seed moves with the `clk_mon` period, specification Section 6), open | release 1.2 (bench) |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | same RTL | release 1.2 |
 | Coverage | 90% lines and branches | 99.9% lines, 99.8% branches | same RTL | release 1.2 |
 
@@ -165,11 +164,13 @@ passes.
 Open; the throughput goal, the only sign-off item open, is listed in `signoff/pending` with
 its figure, cause and attempts. Neither revision is signed off.
 
-- The sustained workload gives 1,491 records per 1,000 cycles against 1,600, in both revisions
-  (one RTL), with exactly 2% of the lookups going to a new line (seed 1; 1,487 to 1,515 over
-  seeds 1 to 8, mean 1,499; run 2026-12-25-workload). Release 1.1's 1,515 was measured on a
-  stream that drew each lookup as a miss with a chance of 2% and met 1.72% at seed 1; the
-  attempts below were measured on that stream. Five attempts missed the goal. The fifth (parked stores, joins to a woken entry
+- The sustained workload gives 1,491 records per 1,000 cycles against 1,600 in the base,
+  with exactly 2% of the lookups going to a new line (seed 1; 1,487 to 1,515 over seeds 1 to
+  8, mean 1,499; run 2026-12-25-workload), and 1,504 in the ECO revision's sign-off, whose
+  bench runs the same RTL at 1.1765 ns, where seed 1 draws another stream (run
+  2026-12-25-release-1.2b). Release 1.1's 1,515 was measured on a stream that drew each lookup
+  as a miss with a chance of 2% and met 1.72% at seed 1; the attempts below were measured on
+  that stream. Five attempts missed the goal. The fifth (parked stores, joins to a woken entry
   until its last bubble, the replay hold released at the last bubble) gave 1,613 at seed 1 but
   1,559 to 1,585 at seeds 2 to 4, and at placement -2.0 ps at 1.1765 ns against +32.2 ps for
   release 1.0, so it was not adopted. It is kept on the branch `throughput-5`, where its bench
