@@ -975,11 +975,11 @@ entries reach, and with the following exceptions:
 Throughput is measured by the testbench's sustained workload. The core model
 offers two records every cycle, all classes forwarded with policy 2. Of the
 records, 25% are loads and 15% are stores. Exactly 2% of the lookups,
-rounded, go to a new line at places drawn at random over the stream, and a
-quarter of the victims are dirty. The L2 model accepts one request a cycle and
-answers 20 cycles after accepting it. The stream holds 31,200 records, of which
-12,388 are lookups and 248 go to a new line at seed 1 and a ``clk_mon`` period
-of 1.2195 ns.
+rounded, go to a new line at places drawn at random over the stream. The L2
+model accepts one request a cycle and answers 20 cycles after accepting it.
+The stream holds 31,200 records, of which 12,388 are lookups and 248 go to a
+new line, 115 of them with a dirty victim, at seed 1 and a ``clk_mon`` period
+of 1.2195 ns (run 2026-12-25-release-1.2b).
 
 The records draw their register numbers at random from 1 to 47. Unions make up
 30% of the records, and copies, immediates and checks 10% each, so 60% have no

@@ -2104,7 +2104,7 @@ module rtm_tb;
           way = 0;
         end else begin
 
-          // Stores go to a quarter of the sets, so about a quarter of the victims are dirty
+          // Stores and tag writes that hit use only sets 0, 4, 8 and 12
           set = (roll >= 25) ? 4 * $urandom_range(3) : $urandom_range(15);
           way = $urandom_range(1);
         end
