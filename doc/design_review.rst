@@ -54,7 +54,7 @@ The findings of the plan review are listed in the following table.
      - A monitor reset alone discards a held record, so the core waits for an acknowledge that never comes. ``trc_ready`` from a synchronous-reset register stays high for one edge into the reset and accepts a pair that the reset drops.
      - high
      - The port handshakes are gated by the reset synchronizer output, ``trp_empty`` is high during a monitor reset, the core releases a held commit on ``trp_ack`` or ``trp_empty``, and a pending trap is withdrawn (Section 7, interface specification Section 9).
-     - ``tb/rtm_tb.sv, run test=reset_mon`` (reset while a record is held, a miss is parked and a trap waits, an APB access and a pair in the first cycle after release, resets in mid-traffic), and the testbench's port checks during every monitor reset
+     - ``tb/rtm_tb.sv, run test=reset_mon`` (reset while a record is held, a miss is parked and a trap waits, an APB access and a pair in the first cycle after release, resets in mid-traffic, a reset at each of the first 12 cycles after a load to a new line is accepted, each followed by a write and a taint check of every register, which must all trap), and the testbench's port checks during every monitor reset
    * - R7
      - The APB side does not know that the monitor is in reset, so an access waits through the reset and is applied after it. An APB reset can clear the held address and data while the monitor samples them.
      - medium

@@ -238,3 +238,13 @@ and a whole ``signoff run`` (its whole run A).
      - 0
      - 0 after detailed routing and after each repair pass
      - die 33,641
+   * - 2026-12-26-reset-park
+     - d001a05 (RTL) with the bench of this run
+     - bench only: a monitor reset at each of the first 12 cycles after a missing load;
+       fails on RTL whose scoreboard update register keeps its value through the reset
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --

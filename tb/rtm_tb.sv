@@ -1750,6 +1750,59 @@ module rtm_tb;
     taint_registers();
   endtask
 
+  // The policies that the park sweep uses, set again after each reset
+  task automatic park_sweep_policies();
+    set_policy(ClsImm, FwdStall, PropImm, MemNone, 4'b0000);
+    set_policy(ClsLoad, FwdStall, PropLoad, MemLoad, 4'b0000);
+    set_policy(ClsCheck, FwdStall, PropNone, MemNone, 4'b0001);
+  endtask
+
+  // A monitor reset at each of the first 12 cycles after a load to a new line is
+  // accepted, so that one reset falls in the cycle after the load parks. After the
+  // release every register is written and then checked for taint, with no memory
+  // record in between: each check must trap, and none may wait on a miss that the
+  // reset dropped.
+  task automatic reset_after_park();
+    logic [39:0] line;
+    logic [31:0] load_pc;
+    int          predicted0;
+    int          reported0;
+
+    wait_idle();
+    for (int offset = 0; offset < 12; offset++) begin
+      park_sweep_policies();
+      line    = bench.tag_byte(bench.new_tag(), 46, offset % 4);
+      load_pc = pool_next_pc();
+      bench.push1(bench.r_load(20 + offset, line));
+      pool_wait_accept(load_pc);
+      cycles(offset);
+      #0.3;
+      rst_mon_n = 1'b0;
+      cycles(2);
+      #0.1;
+      rst_mon_n = 1'b1;
+      wait_idle();
+
+      park_sweep_policies();
+      predicted0 = bench.n_predicted;
+      reported0  = bench.n_reported;
+      for (int r = 0; r < NumRegs; r += 2) begin
+        bench.push(bench.r_imm(r, 8'h01), bench.r_imm(r + 1, 8'h01));
+      end
+      for (int r = 0; r < NumRegs; r++) begin
+        bench.push1(bench.r_check(r), 4);
+      end
+      wait_idle();
+      cycles(8);
+      if (bench.n_predicted - predicted0 != NumRegs) begin
+        mismatch($sformatf("reset %0d cycles after a missing load: %0d of %0d register checks predicted to trap",
+                           offset, bench.n_predicted - predicted0, NumRegs));
+      end
+      pool_expect_traps(predicted0, reported0,
+                        $sformatf("register checks after a reset %0d cycles after a missing load", offset));
+    end
+  endtask
+
   // ==========================================================================
   // reset_mon: monitor reset alone, in mid-traffic
   // ==========================================================================
@@ -1866,6 +1919,10 @@ module rtm_tb;
       #0.1;
       rst_mon_n = 1'b1;
     end
+
+    // Resets at each cycle after a missing load is accepted
+    reset_after_park();
+
     // In scan mode the reset port drives the synchronizer output directly
     wait_idle();
     scan_mode = 1'b1;

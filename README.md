@@ -60,6 +60,17 @@ Changes since release 1.1:
   the reset of the shadow tag registers, reads of RC counters, the stopping of clocks and
   the record mix of the peak rate.
 
+## Since release 1.2
+
+The RTL, the constraints and the flow are release 1.2's, so its layout and sign-off figures
+stand. The bench's `reset_mon` run also resets the monitor at each of the first 12 cycles after
+a load to a new line is accepted, so that one reset falls in the cycle after the load parks,
+and then writes and checks the taint of every register with no memory record in between; all
+64 checks must trap. It fails on RTL whose scoreboard update register keeps its value through a
+monitor reset (run 2026-12-26-reset-park). The sweep passes in the RTL bench and in the
+gate-level runs on the synthesized netlist; it has not yet run on a final netlist, which the
+next layout's sign-off does.
+
 ## Release 1.1
 
 Release 1.1 is commit 29ddc7f (tag `release-1.1`), signed off in run 2026-12-24-release-1.1b
